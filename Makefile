@@ -8,8 +8,10 @@ JOBS      ?= 8
 PLACED    := build/flow/results/3_place.odb
 
 include flow/flow.mk
+include tools/sims.mk
 
-.PHONY: ci cases check-cases unit model-test bench mutants early
+.PHONY: ci cases check-cases unit model-test bench mutants early signoff gds signoff-run \
+	check-clock-ss check-clock-ff check-cells test-own-checks
 
 # the test command of the README
 ci:
@@ -42,3 +44,26 @@ mutants:
 
 early: $(PLACED)
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED) --out build/signoff/early
+
+# Layout to GDS, sign-off in both modes and the own checks
+FINAL_DB   := build/flow/results/6_final.odb
+FINAL_SPEF := build/flow/results/6_final.spef
+
+signoff:
+	tools/signoff_steps.sh
+
+gds: place
+	$(MAKE) -f flow/flow.mk cts grt route finish
+
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
+check-clock-ss check-clock-ff: check-clock-%:
+	openroad -python -exit -no_init -threads 2 tools/check_clock.py --corner $* --spef $(FINAL_SPEF) \
+		$(FINAL_DB) constraints/ftm_func.sdc
+
+check-cells:
+	openroad -python -exit -no_init tools/check_cells.py $(FINAL_DB)
+
+test-own-checks:
+	DB=$(FINAL_DB) SDC=constraints/ftm_func.sdc WORK=build/clockcheck/test tools/test_own_checks.sh

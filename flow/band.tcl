@@ -249,7 +249,7 @@ dict for {key iterms} $band_loads {
   lassign $key net_name edge group
   set name band_[string map {[ _ ] _ / _} $net_name]_${edge}_$group
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set branch [odb::dbNet_create $block $name]
+  set branch [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect [$block findNet $net_name]
   [$buffer findITerm Y] connect $branch
   foreach iterm $iterms {

@@ -63,7 +63,18 @@ export POST_DETAIL_PLACE_TCL = $(FTM_ROOT)/flow/post_place.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # SRAM clock pins and the band flops are taken off before the tree and put back after it
 export PRE_CTS_TCL       = $(FTM_ROOT)/flow/cts.tcl
+# SLVT tree buffers keep the insertion delay under 350 ps across the die
+export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets \
+                           -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL
 export POST_CTS_TCL      = $(FTM_ROOT)/flow/post_cts.tcl
 # Setup repair, then hold repair with the multiplier and band nets held
 export PRE_GLOBAL_ROUTE_TCL = $(FTM_ROOT)/flow/grt.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Detailed routing stops after 30 passes, so that a run that does not converge still ends with its markers
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# Final report and GDS
+export PRE_FINAL_REPORT_TCL = $(FTM_ROOT)/flow/final.tcl
+# The register files ship no layout
+export GDS_ALLOW_EMPTY   = fake.*

@@ -1,3 +1,6 @@
+# Scan chains, stitched by placement
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Clock wires on M5
 # The platform estimates clock wires at about 51 ohm/um, where M5 has 19, which overbuilds the tree.
 set_wire_rc -clock -layer M5

@@ -4,6 +4,8 @@ FTM_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_BUILD ?= $(FTM_ROOT)/build/flow
 NUM_CORES  ?= 8
+# From the clock tree on, the stages run alone on the machine
+ROUTE_CORES ?= 12
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
 # DFFHQx4 has no scan twin; SDF* stays usable so that the swapped scan flops can be sized.
@@ -19,7 +21,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place check-floorplan check-constraints placed-image flow-clean
+.PHONY: synth floorplan place cts grt route finish check-floorplan check-constraints check-scan check-scan-fail placed-image flow-clean
 
 synth:
 	$(ORFS) synth
@@ -29,6 +31,9 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts grt route finish:
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) $@
 
 # Any ORFS target, such as orfs-do-2_3_floorplan_tapcell to run one step again
 orfs-%:
@@ -47,6 +52,17 @@ check-floorplan:
 check-constraints:
 	cd $(FTM_ROOT) && FTM_DB=$(PLACED_DB) FTM_SDC=constraints/ftm_func.sdc LIB_FILES="$(CHECK_LIBS)" \
 		openroad -no_init -threads $(NUM_CORES) -exit flow/check_constraints.tcl
+
+# Own scan chain checks on the final database; flow/scan_stitch.tcl builds the chains at the clock-tree step
+SCAN_DB    ?= $(FLOW_BUILD)/results/6_final.odb
+SCAN_BUILD ?= $(FTM_ROOT)/build/scan
+
+check-scan:
+	cd $(FTM_ROOT) && openroad -python -exit tools/check_scan_chains.py $(SCAN_DB)
+
+# The chain check must fail on copies of SCAN_DB with one scan input cut and with a lockup latch taken out
+check-scan-fail:
+	cd $(FTM_ROOT) && tools/check_scan_fail.sh $(SCAN_DB) $(SCAN_BUILD)
 
 # save_image fails headless on this machine (GUI-0078), so the picture is drawn from the database
 placed-image:

@@ -38,4 +38,66 @@ proc ::repair_timing_helper {args} {
   foreach net $held {
     $net setDoNotTouch 0
   }
+  if {[catch {ftm_scan_hold} message]} {
+    puts "WARNING: scan input hold pass stopped: $message"
+  }
 }
+
+# Scan inputs still short of hold
+# A scan input on a held multiplier net gets no buffer in the hold pass, so each one left gets a
+# buffer of its own at the pin, which keeps the delay off the multiplier path. The band takes none.
+proc ftm_scan_hold {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band_top [expr {[[$block getCoreArea] yMin] + round($::env(FTM_BAND_HEIGHT) * $dbu)}]
+  set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+  if {![info exists ::ftm_scan_hold_count]} {
+    set ::ftm_scan_hold_count 0
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    set short {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[$iterm getMTerm] getName] ne "SI" || [[[$iterm getInst] getBBox] yMax] <= $band_top} {
+        continue
+      }
+      lappend short [list $pin [get_property $path slack]]
+    }
+    puts "Scan hold round $round: [llength $short] scan inputs"
+    if {![llength $short]} {
+      break
+    }
+    # about 12 ps for each BUFx2 at FF
+    foreach entry $short {
+      lassign $entry pin slack
+      set count [expr {min(10, max(1, int(ceil(($margin - $slack) / 12.0))))}]
+      for {set i 0} {$i < $count} {incr i} {
+        set name scan_hold_$::ftm_scan_hold_count
+        incr ::ftm_scan_hold_count
+        if {[catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name $name -net_name ${name}_net} message]} {
+          puts "Scan hold: [get_full_name $pin] not buffered ($message)"
+          break
+        }
+      }
+    }
+    estimate_parasitics -$::ftm_parasitics
+  }
+}
+set ::ftm_parasitics global_routing
+
+# Nets named like instances
+# Verilog has one name space for nets and instances in a module, so a net that shares its name with
+# an instance makes the written netlist illegal. Such nets are renamed.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that shared a name with an instance"

@@ -4,9 +4,77 @@ ftm_close_band
 # SRAM clock pins onto the built tree
 ftm_hang_sram_clocks
 
-# Port budgets count from the built tree, so the constraints are read again before repair
+# ctl_clk root padding
+# The ctl_clk tree has a tenth of core_clk's sinks and comes out about 240 ps earlier. A chain of
+# buffers at its root brings it to core_clk's mean, so that the two clocks time as one domain.
 set ::clock_tree_built 1
-read_sdc $::env(FTM_SDC)
+proc ftm_slow_mean {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {[dict get $means slow] * 1e12}]
+}
+
+proc ftm_pad_root {port count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] found x y
+  set loads [$net getITerms]
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set previous $net
+  for {set i 0} {$i < $count} {incr i} {
+    set name ${port}_pad_$::ftm_pad_count
+    incr ::ftm_pad_count
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    lappend ::ftm_pad_buffers $buffer
+    set previous $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+}
+
+set ::ftm_pad_count 0
+set ::ftm_pad_buffers {}
+source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
+for {set pass 0} {$pass < 3} {incr pass} {
+  set core_mean [ftm_slow_mean core_clk]
+  set ctl_mean [ftm_slow_mean ctl_clk]
+  set gap [expr {$core_mean - $ctl_mean}]
+  puts [format "ctl_clk root: core_clk mean %.1f ps, ctl_clk mean %.1f ps at SS, %d pad buffers" $core_mean $ctl_mean $::ftm_pad_count]
+  if {$gap < 25} {
+    break
+  }
+  ftm_pad_root ctl_clk [expr {max(1, int($gap / 30))}]
+  estimate_parasitics -placement
+}
+global_connect
+foreach buffer $::ftm_pad_buffers {
+  $buffer setDoNotTouch 1
+}
+
+# Port budgets count from the built tree, so the constraints are read again before repair
+read_sdc $::env(FTM_SDC)
+
+# Shift paths in the flow
+# With scan_en free, the functional clocks time the shift paths too, so that they get hold repair.
+# Paths from the scan ports and through the lockup latches then join unrelated clocks at functional
+# periods, where no shift happens. They are false here, and the shift mode times them at sign-off.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+set_false_path -through [get_pins scan_lockup_*/Q]
+estimate_parasitics -placement
+set ::ftm_parasitics placement
 repair_timing_helper
 detailed_placement

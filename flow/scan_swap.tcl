@@ -43,3 +43,8 @@ foreach inst [$block getInsts] {
 # One tie cell for each scan input, as the floorplan step does for other constants
 set tie_lib [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
 repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_lib/$tie_cell/$tie_port
+
+# scan_en free from here on
+# The functional constraints hold scan_en at 0. Left free in the flow, the shift paths from each
+# scan flop to the next get hold repair, and repair_design buffers the enable's fan-out.
+unset_case_analysis [get_ports scan_en]
