@@ -101,3 +101,40 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Renamed $renamed nets that shared a name with an instance"
+
+# Lockup latches into the band
+# A lockup latch that feeds a band flop stands at its launching flop, and repair cannot buffer a net in
+# front of a held cell (RSZ-3006). A buffer just above the band takes the band flop's scan input, so
+# that repair can buffer the long net ahead of it.
+proc ftm_band_lockups {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band_top [expr {[[$block getCoreArea] yMin] + round($::env(FTM_BAND_HEIGHT) * $dbu)}]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Q] getNet]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![$load isDoNotTouch]} {
+        continue
+      }
+      set name [$inst getName]_band
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [[$load getBBox] xMin] [expr {$band_top + [$master getHeight]}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block ${name}_net]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $branch
+      $load setDoNotTouch 1
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      puts "Lockup [$inst getName] reaches [$load getName] through $name"
+    }
+  }
+}
+ftm_band_lockups
+global_connect

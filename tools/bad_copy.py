@@ -63,6 +63,8 @@ def delay_chain(net, loads, count, prefix):
         net = odb.dbNet.create(block, f"{prefix}_net_{index}")
         cell.findITerm("Y").connect(net)
     for iterm in loads:
+        # odb refuses to rewire a held cell, such as the ctl_clk root padding
+        iterm.getInst().setDoNotTouch(False)
         iterm.disconnect()
         iterm.connect(net)
 
