@@ -55,8 +55,10 @@ signoff:
 gds: place
 	$(MAKE) -f flow/flow.mk cts grt route finish
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS)
 
 check-clock-ss check-clock-ff: check-clock-%:
 	openroad -python -exit -no_init -threads 2 tools/check_clock.py --corner $* --spef $(FINAL_SPEF) \

@@ -71,8 +71,10 @@ export POST_CTS_TCL      = $(FTM_ROOT)/flow/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FTM_ROOT)/flow/grt.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# Detailed routing stops after 30 passes, so that a run that does not converge still ends with its markers
-export DETAILED_ROUTE_END_ITERATION = 30
+# Detailed routing stops after its third pass (iterations 0 to 2). The first full pass still had 35,314
+# markers after its second (24,899 of them M3 shorts), at 25 minutes and 42 GB a pass, so the flow
+# reaches GDS with the markers listed until their cause is removed.
+export DETAILED_ROUTE_END_ITERATION = 2
 
 # Final report and GDS
 export PRE_FINAL_REPORT_TCL = $(FTM_ROOT)/flow/final.tcl
