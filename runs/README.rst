@@ -43,3 +43,12 @@ before repair where no clock tree was built. Each run has its record beside this
      - 0 with scan_en skipped; GRT-0229 with it
      - not run
      - 4,522 hold buffers (1.8% of cell area), core_clk insertion 391 ps mean
+   * - first-full-pass
+     - f3332f5, d6162d9
+     - GDS and the full sign-off (detailed route stopped after three passes)
+     - func -565 (scan inputs behind a lockup latch), -29.8 on functional paths (ctl_clk to u_session/record); shift met
+     - func -1,915 at SS (24 endpoints)
+     - func -16.7 at FF (455), shift -190 at SS (137)
+     - 0 at global route; 33,827 router markers after detailed route
+     - V8 14,224, M7 width 4,210 and 45 more judged rules; 84 LVS shorts
+     - 131,307 logic cells, 17,907 um2, 5,672 hold buffers (2.3%), 56.3% utilization, die 273.0 x 170.6 um
