@@ -218,7 +218,8 @@ module ftm_mac_if (
   assign in_flight     = {1'b0, ren} + {1'b0, fetch_valid} + queue_count - {1'b0, pop};
   assign issue         = read_word[6:2] != published && in_flight != 2'd3;
   assign mac_rpt_valid = mac_side_rst_n && queue_count != 2'd0;
-  assign mac_rpt_last  = queue[0][64];
+  // The queue is not reset, so last is qualified by valid to stay known after reset
+  assign mac_rpt_last  = mac_rpt_valid && queue[0][64];
   assign mac_rpt_data  = queue[0][63:0];
 
   always_ff @(posedge mac_clk) begin
