@@ -30,8 +30,8 @@ unknown output. The next run rebuilds from the frozen RTL.
 Layout figures come from the first full pass (runs/first-full-pass.rst): RTL of commit f3332f5, flow of
 commit d6162d9, sign-off by `make signoff` at commit d6162d9. Bench, coverage and mutants, rerun on the
 RTL of the freeze commit, gave the same figures. Nothing is signed off: the run ended `SIGNOFF FAIL`,
-with 20 checks passing and routing, ir, drc, lvs, slack, electrical, sdc and constrained failing. Every failing item now stands in `signoff/pending` with its
-figure.
+with 20 checks passing and routing, ir, drc, lvs, slack, electrical, sdc and constrained failing. Every
+failing item now stands in `signoff/pending` with its figure.
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
