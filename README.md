@@ -36,7 +36,7 @@ failing item now stands in `signoff/pending` with its figure.
 | Target (the specification's) | Measured | Source |
 |---|---|---|
 | Setup at SS, TT and FF, both modes | func at SS: 24 endpoints miss, scan inputs behind the lockup latches and from the scan ports (-565 ps) and ctl_clk to core_clk paths into `u_session/record` (-29.8 ps); TT and FF only scan inputs. shift: met | signoff slack |
-| Hold at SS, TT and FF, both modes | func: -16.7 ps at FF (455 endpoints: through-bus inputs and scan inputs from the scan ports), -11.3 ps at SS (3). shift: -190 ps at SS (137 endpoints), on functional crossings into synchronizer first stages that shift mode times at 10 ns, and 2 scan_out paths (-52 ps) | signoff slack |
+| Hold at SS, TT and FF, both modes | func: -16.7 ps at FF (455 endpoints: scan inputs from the scan ports, through-bus inputs at -14.9 ps and multiplier pipeline paths at -3.7 ps), -11.3 ps at SS (3). shift: -190 ps at SS (137 endpoints), on functional crossings into synchronizer first stages that shift mode times at 10 ns, and 2 scan_out paths (-52 ps) | signoff slack |
 | Hold buffers under 10% of cell area | 5,672 buffers, 2.31% of logic-cell area | tools/check_cells.py |
 | Skew 80 ps per domain, SRAM pins included | core_clk 123.1 ps at SS, 97.1 at FF; ctl, phy, mac, fab 18.8, 35.3, 40.8, 25.8 at SS | tools/check_clock.py |
 | core_clk against ctl_clk, 80 ps | ctl_clk +7.1 ps at SS, -15.3 at FF | tools/check_clock.py |
@@ -51,7 +51,7 @@ failing item now stands in `signoff/pending` with its figure.
 | No control output unknown after reset | mac_rpt_last unknown on the layout's netlist (RTL of f3332f5); fixed in the frozen RTL | tools/reset_sim.py |
 | Last tone out of ingress to last report word, 1,300 cycles | 755 (measured at the ports, an upper bound) | signoff bench |
 | One received frame at the PHY's maximum rate, 2,100 cycles | 2,057 | signoff bench, `workload` |
-| Cells: planned 48,000, ceiling 96,000 | 127,023 at synthesis (the size check counts logic cells without buffers and passes); 131,307 logic cells placed | signoff size, tools/check_cells.py |
+| Cells: planned 48,000, ceiling 96,000 | 127,023 at synthesis, of which 117,007 logic cells by the size check's count (passes); 131,307 logic cells routed | signoff size, tools/check_cells.py |
 | 52% starting utilization, outline 1.6 to 1 | 52.0% at floorplan, 56.3% routed (cells, taps and macros over the core), die 273.0 x 170.6 um | tools/check_cells.py |
 | Mutants: 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | signoff mutants |
 | Coverage from the bench, 90% of lines and branches | 97.9% of lines, 96.4% of branches, no exclusions | signoff coverage |
