@@ -75,12 +75,9 @@ export POST_CTS_TCL      = $(FTM_ROOT)/flow/post_cts.tcl
 # Setup repair, then hold repair with the multiplier and band nets held
 export PRE_GLOBAL_ROUTE_TCL = $(FTM_ROOT)/flow/grt.tcl
 export HOLD_SLACK_MARGIN = 10
-# The route stage drops HOLD_SLACK_MARGIN, and its ECO (eco.tcl) repairs to the same margin
+# The route stage drops HOLD_SLACK_MARGIN, and the routed-database ECO (flow/eco.sh) repairs to the
+# same margin
 export FTM_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
-
-# Routed-database ECO (eco.tcl), off: its detailed route, in one session with the extracted parasitics
-# and both corners' timing, reached 49 GB at 10 threads and was stopped by the kernel
-export FTM_ECO           = 0
 
 # Fill
 # The band's hard blockages go before filler placement, so that its rows get fillers and their wells taps

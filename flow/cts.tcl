@@ -209,8 +209,9 @@ proc ftm_remove_idle_buffers {} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getITerms]] != 1
-          || [llength [$output getBTerms]]} {
+      set input [[$inst findITerm A] getNet]
+      if {$output eq "NULL" || $input eq "NULL" || ([$output getSigType] ne "CLOCK" && [$input getSigType] ne "CLOCK")
+          || [llength [$output getITerms]] != 1 || [llength [$output getBTerms]]} {
         continue
       }
       [$inst findITerm A] disconnect
@@ -318,7 +319,9 @@ proc ftm_hang_sram_clocks {} {
     dict lappend macros [list $inst_name $root_name] $pin_name
   }
   set chosen {}
-  for {set pass 0} {$pass < 3} {incr pass} {
+  set best {}
+  set settled {}
+  for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set means {}
@@ -338,11 +341,33 @@ proc ftm_hang_sram_clocks {} {
       }
       set target [expr {[dict get $means $clock_name] - 20}]
       set first [$inst findITerm [lindex $pins 0]]
+      # The macro's clock pins lie on one edge, so distances count from the pin, not the macro: from the
+      # macro's outline, a branch on its far side was taken with a stub across the macro.
+      set pin_box [$first getBBox]
       set stub 5.0
       if {$pass > 0} {
         set lead [expr {[dict get $means $clock_name] - [ftm_arrival $first max]}]
-        set off [expr {max($off, abs($lead - 20))}]
-        if {abs($lead - 20) < 10} {
+        set error [expr {abs($lead - 20)}]
+        if {$error < 10 || [dict exists $settled $key]} {
+          set off [expr {max($off, $error)}]
+          continue
+        }
+        # A move that made the lead worse is taken back, and the macro stays on its best branch
+        if {[dict exists $best $key] && [lindex [dict get $best $key] 0] <= $error} {
+          lassign [dict get $best $key] best_error best_net
+          foreach pin_name $pins {
+            set iterm [$inst findITerm $pin_name]
+            $iterm disconnect
+            $iterm connect $best_net
+          }
+          dict set settled $key 1
+          set off [expr {max($off, $best_error)}]
+          continue
+        }
+        set off [expr {max($off, $error)}]
+        dict set best $key [list $error [$first getNet]]
+        # the last pass only measures, and takes back a worse move
+        if {$pass == 3} {
           continue
         }
         lassign [dict get $chosen $key] net load
@@ -361,14 +386,14 @@ proc ftm_hang_sram_clocks {} {
       }
       set near {}
       foreach load [dict get $trees $root_name] {
-        if {[ftm_distance [lindex $load 1] [$inst getBBox]] <= 25} {
+        if {[ftm_distance [lindex $load 1] $pin_box] <= 25} {
           lappend near $load
         }
       }
       if {![llength $near]} {
         set near [dict get $trees $root_name]
       }
-      lassign [ftm_net_by_arrival $near [$inst getBBox] [expr {$target - $stub}]] net load
+      lassign [ftm_net_by_arrival $near $pin_box [expr {$target - $stub}]] net load
       foreach pin_name $pins {
         set iterm [$inst findITerm $pin_name]
         if {[$iterm getNet] ne $net} {
@@ -449,3 +474,108 @@ proc ftm_delay_stage_two {cell lead skew_limit} {
   puts "Stage-2 flops of the through bus behind $count buffers"
 }
 
+
+# Through-bus stage-2 leaves balanced
+# Each stage-2 buffer hangs on its own leaf of the tree and drives its own count of flops, and the scan
+# chains run down the stage-2 column of each end from flop to flop. In the closure run the stage-2
+# leaves arrived up to 36 ps apart, and the chain links from an early leaf to a late one missed hold by
+# 15 ps at FF in shift; the band takes no hold buffer. So each buffer that drives stage-2 flops and is
+# early at FF against the latest one gets buffers in front of it, about one for each step of delay,
+# until all lie within the tolerance. Later stage 2 only widens stage 1 to stage 2 for setup, and moves
+# the fab_clk mean that input hold at stage 1 counts from the right way.
+proc ftm_balance_stage_two {cell step tolerance} {
+  set block [ord::get_db_block]
+  set count 0
+  for {set pass 0} {$pass < 5} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set groups {}
+    foreach iterm [ftm_tree_sinks [[$block findBTerm fab_clk] getNet]] {
+      if {[regexp {^u_fab_pipe/fab_(req|rsp)_out} [[$iterm getInst] getName]]} {
+        dict lappend groups [[[$iterm getNet] getFirstOutput] getInst] [ftm_arrival $iterm min]
+      }
+    }
+    set means {}
+    dict for {driver arrivals} $groups {
+      dict set means $driver [ftm_mean $arrivals]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    puts [format "Stage-2 leaves, pass %d: %d buffers, means from %.1f to %.1f ps at FF, %d pad buffers" \
+      $pass [dict size $means] $earliest $latest $count]
+    if {$latest - $earliest <= $tolerance} {
+      break
+    }
+    dict for {driver mean} $means {
+      set gap [expr {$latest - $mean}]
+      if {$gap <= $tolerance} {
+        continue
+      }
+      if {![string match fab_stage2_* [$driver getName]]} {
+        puts "Stage-2 leaves: [$driver getName] drives more than stage 2 and is left"
+        continue
+      }
+      for {set i 0} {$i < max(1, int($gap / $step))} {incr i} {
+        set name fab_stage2_pad_$count
+        insert_buffer -buffer_cell $cell -load_pins [list [ftm_sta_pin [$driver findITerm A]]] \
+          -buffer_name $name -net_name ${name}_net
+        [[$driver findITerm A] getNet] setSigType CLOCK
+        incr count
+      }
+    }
+  }
+  puts "Stage-2 leaves balanced with $count pad buffers"
+}
+
+# Band flops away from their leaf
+# The tree builder's clustering can leave a few band flops on a leaf far from them: in one build a leaf
+# at the band's west end also drove two stage-1 flops at the east end through a repair buffer, 276 ps at
+# SS against a band mean of 196 ps, which gave fab_clk 91 ps of skew and those flops' inputs 70 ps of
+# hold miss. Every band flop whose leaf buffer stands farther than the limit, or drives fewer than five
+# band flops, moves to the nearest leaf buffer of the tree that drives at least five.
+proc ftm_band_strays {limit} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach iterm [ftm_tree_sinks [[$block findBTerm fab_clk] getNet]] {
+    if {[string match u_fab_pipe/* [[$iterm getInst] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  set leaves {}
+  foreach iterm $sinks {
+    dict lappend leaves [$iterm getNet] $iterm
+  }
+  set good {}
+  dict for {net iterms} $leaves {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match clkbuf_leaf_* [$driver getName]] && [llength $iterms] >= 5} {
+      lappend good [list $net $driver]
+    }
+  }
+  set moved 0
+  foreach iterm $sinks {
+    set net [$iterm getNet]
+    set box [[$iterm getInst] getBBox]
+    set driver [[$net getFirstOutput] getInst]
+    if {[ftm_distance $driver $box] <= $limit && [lsearch -index 0 $good $net] >= 0} {
+      continue
+    }
+    set best ""
+    foreach leaf $good {
+      set distance [ftm_distance [lindex $leaf 1] $box]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [lindex $leaf 0]
+        set best_distance $distance
+      }
+    }
+    if {$best ne "" && $best ne $net} {
+      puts [format "Band: %s from %s to %s, %.1f um away" [[$iterm getInst] getName] [$driver getName] \
+        [[[$best getFirstOutput] getInst] getName] $best_distance]
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  puts "Band: $moved flops moved to a nearer fab_clk leaf"
+  puts "Removed [ftm_remove_idle_buffers] idle clock buffers"
+}

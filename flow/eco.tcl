@@ -1,7 +1,11 @@
-# Routed-database ECO: what detailed routing leaves of setup and hold
+# Routed-database ECO, first session: what detailed routing leaves of setup and hold
 # Slack is read on parasitics extracted from the routed wires. Misses are repaired with the fences of the
 # global-route repair, the new and changed cells are legalized with every other cell locked, and only
-# the nets on those cells lose their wires and are routed again.
+# the nets on those cells lose their wires and get new global routes. The database is written with those
+# guides, and eco_route.tcl routes it in a session of its own: in this one, with the extracted parasitics
+# and both corners' timing loaded, the detailed router reached 49 GB at 10 threads.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_router.odb 5_1_grt.sdc
 
 source [file join [file dirname [info script]] grt.tcl]
 set_propagated_clock [all_clocks]
@@ -42,8 +46,6 @@ proc ftm_eco_route {nets} {
   puts "ECO: [llength [lsort -unique $nets]] nets to route again, $unwired wires removed"
   global_connect
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter 20 -verbose 1
 }
 
 define_process_corner -ext_model_index 0 X
@@ -51,7 +53,7 @@ ftm_eco_extract 5_2_route_eco_before
 lassign [ftm_eco_report "after detailed routing"] setup_count hold_count
 if {$setup_count == 0 && $hold_count == 0} {
   puts "ECO: nothing to repair"
-  return
+  exit 0
 }
 
 # Cells as routed
@@ -108,6 +110,5 @@ foreach inst [$block getInsts] {
   }
 }
 ftm_eco_route $changed
-
-ftm_eco_extract 5_2_route_eco_after
-ftm_eco_report "after the ECO"
+write_db $::env(RESULTS_DIR)/5_2_eco_repaired.odb
+puts "ECO: repaired database written"

@@ -1,8 +1,3 @@
-# Routed-database ECO, ahead of fill
-if {$::env(FTM_ECO)} {
-  source [file join [file dirname [info script]] eco.tcl]
-}
-
 # Band blockages off before fill
 # band.tcl's hard blockages keep placement, repair and the antenna diodes out of the band's free sites.
 # Filler placement honours them as well, which leaves the n-well of each cell between two blocked

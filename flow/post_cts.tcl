@@ -1,8 +1,13 @@
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 
+# Band flops onto leaves beside them
+ftm_band_strays 30
+
 # Through-bus stage 2 behind its own leaf buffers
 ftm_delay_stage_two BUFx4_ASAP7_75t_L 12 74
+# and balanced among themselves at FF, for the chain links between them
+ftm_balance_stage_two BUFx2_ASAP7_75t_R 8 5
 
 # Band flops closed again
 ftm_close_band
@@ -86,6 +91,16 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 set_false_path -through [get_pins scan_lockup_*/Q]
 estimate_parasitics -placement
+
+# scan_mode fan-out
+# scan_mode is held by case analysis in both modes, so repair sees no slew on its net: one port buffer
+# drove the 18 reset-synchronizer muxes across the die, 0.52 ns at SS in the closure run, which the
+# sign-off command's electrical check counts. The case is lifted for one electrical repair.
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+estimate_parasitics -placement
+
 set ::ftm_parasitics placement
 repair_timing_helper
 detailed_placement
