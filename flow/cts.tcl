@@ -475,58 +475,6 @@ proc ftm_delay_stage_two {cell lead skew_limit} {
 }
 
 
-# Through-bus stage-2 leaves balanced
-# Each stage-2 buffer hangs on its own leaf of the tree and drives its own count of flops, and the scan
-# chains run down the stage-2 column of each end from flop to flop. In the closure run the stage-2
-# leaves arrived up to 36 ps apart, and the chain links from an early leaf to a late one missed hold by
-# 15 ps at FF in shift; the band takes no hold buffer. So each buffer that drives stage-2 flops and is
-# early at FF against the latest one gets buffers in front of it, about one for each step of delay,
-# until all lie within the tolerance. Later stage 2 only widens stage 1 to stage 2 for setup, and moves
-# the fab_clk mean that input hold at stage 1 counts from the right way.
-proc ftm_balance_stage_two {cell step tolerance} {
-  set block [ord::get_db_block]
-  set count 0
-  for {set pass 0} {$pass < 5} {incr pass} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set groups {}
-    foreach iterm [ftm_tree_sinks [[$block findBTerm fab_clk] getNet]] {
-      if {[regexp {^u_fab_pipe/fab_(req|rsp)_out} [[$iterm getInst] getName]]} {
-        dict lappend groups [[[$iterm getNet] getFirstOutput] getInst] [ftm_arrival $iterm min]
-      }
-    }
-    set means {}
-    dict for {driver arrivals} $groups {
-      dict set means $driver [ftm_mean $arrivals]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set earliest [tcl::mathfunc::min {*}[dict values $means]]
-    puts [format "Stage-2 leaves, pass %d: %d buffers, means from %.1f to %.1f ps at FF, %d pad buffers" \
-      $pass [dict size $means] $earliest $latest $count]
-    if {$latest - $earliest <= $tolerance} {
-      break
-    }
-    dict for {driver mean} $means {
-      set gap [expr {$latest - $mean}]
-      if {$gap <= $tolerance} {
-        continue
-      }
-      if {![string match fab_stage2_* [$driver getName]]} {
-        puts "Stage-2 leaves: [$driver getName] drives more than stage 2 and is left"
-        continue
-      }
-      for {set i 0} {$i < max(1, int($gap / $step))} {incr i} {
-        set name fab_stage2_pad_$count
-        insert_buffer -buffer_cell $cell -load_pins [list [ftm_sta_pin [$driver findITerm A]]] \
-          -buffer_name $name -net_name ${name}_net
-        [[$driver findITerm A] getNet] setSigType CLOCK
-        incr count
-      }
-    }
-  }
-  puts "Stage-2 leaves balanced with $count pad buffers"
-}
-
 # Band flops away from their leaf
 # The tree builder's clustering can leave a few band flops on a leaf far from them: in one build a leaf
 # at the band's west end also drove two stage-1 flops at the east end through a repair buffer, 276 ps at

@@ -6,8 +6,6 @@ ftm_band_strays 30
 
 # Through-bus stage 2 behind its own leaf buffers
 ftm_delay_stage_two BUFx4_ASAP7_75t_L 12 74
-# and balanced among themselves at FF, for the chain links between them
-ftm_balance_stage_two BUFx2_ASAP7_75t_R 8 5
 
 # Band flops closed again
 ftm_close_band
