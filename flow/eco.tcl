@@ -1,14 +1,21 @@
-# Routed-database ECO, first session: what detailed routing leaves of setup and hold
-# Slack is read on parasitics extracted from the routed wires. Misses are repaired with the fences of the
-# global-route repair, the new and changed cells are legalized with every other cell locked, and only
-# the nets on those cells lose their wires and get new global routes. The database is written with those
-# guides, and eco_route.tcl routes it in a session of its own: in this one, with the extracted parasitics
-# and both corners' timing loaded, the detailed router reached 49 GB at 10 threads.
+# Routed-database ECO: threshold swaps on what detailed routing leaves of setup and hold
+# Slack is read on parasitics extracted from the routed wires. An ASAP7 cell has the same outline and
+# pins in its RVT, LVT and SLVT flavours, so a swap needs no new wire and the routed database stays as it
+# is. Cells on a path short of setup go one flavour faster (RVT to LVT to SLVT) in each round; cells on
+# a path short of hold go one flavour slower (SLVT to LVT to RVT) where the setup slack through them
+# stays above a margin; on a multiplier this is the remedy that the hold rule leaves, since no delay cell
+# goes on its nets. Band cells are held (do-not-touch) and are left.
+#
+# A repair with new or moved cells was tried first. Its detailed route, in one session with the extracted
+# parasitics, reached 49 GB; in the global router's incremental mode the resizer stopped on guides short
+# of a pin (RSZ-0074), and without that mode it stopped the session (signal 11) on the first pin swap.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_router.odb 5_1_grt.sdc
-
-source [file join [file dirname [info script]] grt.tcl]
 set_propagated_clock [all_clocks]
+
+# ps, the SDC's unit
+set ::ftm_setup_keep 5.0
+set ::ftm_flavours {R L SL}
 
 proc ftm_eco_extract {name} {
   set spef $::env(RESULTS_DIR)/$name.spef
@@ -17,98 +24,142 @@ proc ftm_eco_extract {name} {
   read_spef $spef
 }
 
-proc ftm_eco_misses {kind} {
-  set paths [find_timing_paths -path_delay $kind -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
-  set worst 0
-  foreach path $paths {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return [list [llength $paths] $worst]
+proc ftm_eco_paths {kind} {
+  return [find_timing_paths -path_delay $kind -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
 }
 
 proc ftm_eco_report {label} {
-  lassign [ftm_eco_misses max] setup_count setup_worst
-  lassign [ftm_eco_misses min] hold_count hold_worst
-  puts [format "ECO %s: setup %d endpoints, worst %.1f ps; hold %d endpoints, worst %.1f ps" \
-    $label $setup_count $setup_worst $hold_count $hold_worst]
-  return [list $setup_count $hold_count]
+  set result {}
+  foreach kind {max min} {
+    set paths [ftm_eco_paths $kind]
+    set worst 0
+    foreach path $paths {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    lappend result [llength $paths] $worst
+  }
+  puts [format "ECO %s: setup %d endpoints, worst %.1f ps; hold %d endpoints, worst %.1f ps" $label {*}$result]
+  return $result
 }
 
-proc ftm_eco_route {nets} {
-  set unwired 0
-  foreach net [lsort -unique $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unwired
+# The next flavour of a cell, faster (+1) or slower (-1), or "" where there is none
+proc ftm_flavour {inst step} {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+    return ""
+  }
+  # clock tree cells stay as built
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return ""
     }
   }
-  puts "ECO: [llength [lsort -unique $nets]] nets to route again, $unwired wires removed"
-  global_connect
-  global_route -end_incremental -allow_congestion
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base flavour] || [string match ICG* $name]} {
+    return ""
+  }
+  set index [expr {[lsearch $::ftm_flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::ftm_flavours]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $base[lindex $::ftm_flavours $index]]
+  if {$master eq "NULL" || [llength [get_lib_cells -quiet [$master getName]]] == 0} {
+    return ""
+  }
+  return $master
+}
+
+# Cells on a path's data part, launching register included
+proc ftm_path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc ftm_setup_through {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF"} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
 }
 
 define_process_corner -ext_model_index 0 X
 ftm_eco_extract 5_2_route_eco_before
-lassign [ftm_eco_report "after detailed routing"] setup_count hold_count
-if {$setup_count == 0 && $hold_count == 0} {
-  puts "ECO: nothing to repair"
-  exit 0
-}
+lassign [ftm_eco_report "after detailed routing"] setup_count setup_worst hold_count hold_worst
 
-# Cells as routed
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
-}
-
-global_route -start_incremental
-set ::ftm_parasitics placement
-if {$setup_count} {
-  repair_timing -setup -setup_margin 0 -verbose
-}
-if {$hold_count} {
-  set held [ftm_hold_fence]
-  foreach net $held {
-    $net setDoNotTouch 1
-  }
-  repair_timing -hold -hold_margin $::env(FTM_HOLD_MARGIN) -verbose
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
-}
-
-# Only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets on every new, resized or moved cell are routed again
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend changed $net
+set swaps 0
+for {set round 0} {$round < 4 && $setup_count} {incr round} {
+  set cells {}
+  foreach path [ftm_eco_paths max] {
+    foreach inst [ftm_path_cells $path] {
+      if {[lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
     }
   }
+  set swapped 0
+  foreach inst $cells {
+    set master [ftm_flavour $inst 1]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  incr swaps $swapped
+  lassign [ftm_eco_report "setup round $round, $swapped cells faster"] setup_count setup_worst hold_count hold_worst
+  if {!$swapped} {
+    break
+  }
 }
-ftm_eco_route $changed
-write_db $::env(RESULTS_DIR)/5_2_eco_repaired.odb
-puts "ECO: repaired database written"
+
+for {set round 0} {$round < 3 && $hold_count} {incr round} {
+  set cells {}
+  foreach path [ftm_eco_paths min] {
+    foreach inst [ftm_path_cells $path] {
+      if {[lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+  }
+  set swapped 0
+  foreach inst $cells {
+    set master [ftm_flavour $inst -1]
+    if {$master eq ""} {
+      continue
+    }
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    if {[ftm_setup_through $inst] < $::ftm_setup_keep} {
+      $inst swapMaster $old
+    } else {
+      incr swapped
+    }
+  }
+  incr swaps $swapped
+  lassign [ftm_eco_report "hold round $round, $swapped cells slower"] setup_count setup_worst hold_count hold_worst
+  if {!$swapped} {
+    break
+  }
+}
+
+if {$swaps} {
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  puts "ECO: $swaps threshold swaps, routed database written"
+} else {
+  puts "ECO: no swap made"
+}

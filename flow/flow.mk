@@ -8,9 +8,8 @@ NUM_CORES  ?= 8
 ROUTE_CORES ?= 12
 # Detailed routing peaked at 43.5 GB with 12 threads in the first full pass, on a 48 GB machine
 DRT_CORES   ?= 10
-# The ECO's repair session and its detailed route, each alone on the machine
-export ECO_CORES     ?= 8
-export ECO_DRT_CORES ?= 8
+# The ECO's session
+export ECO_CORES ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
 # DFFHQx4 has no scan twin; SDF* stays usable so that the swapped scan flops can be sized.
@@ -40,7 +39,7 @@ place:
 cts grt finish:
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) $@
 
-# Detailed route, the routed-database ECO in two sessions of its own (flow/eco.sh), then fill
+# Detailed route, the routed-database ECO in a session of its own (flow/eco.sh), then fill
 route:
 	$(ORFS) NUM_CORES=$(DRT_CORES) 5_2_route
 	$(FTM_ROOT)/flow/eco.sh $(FLOW_BUILD)/results $(ORFS)
