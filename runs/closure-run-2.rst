@@ -1,0 +1,134 @@
+Second closure run
+==================
+
+The second closure run rebuilds the block from an empty build folder, from the RTL of commit 7660eae,
+with the flow as it stands at the commits named below. It had three aims: route the setup misses of the
+first closure run through a routed-database ECO that fits in memory, buffer the ``scan_mode`` net, and
+take the stray band flops and the late record SRAM off the clock trees' critical ends.
+
+Synthesis, floorplan and placement ran at 8 threads on the scripts of commit 770f6b3, which no later
+commit changes. The tree ran three times at 12 threads on the placed database, with the scripts of
+commits listed in the table below; global route ran at 12 threads and detailed route at 10 on the third
+tree (commit b42342d), and the ECO and the final stages on the scripts of commit f8aa170.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Threads
+   * - Synthesis
+     - 7 min 8 s
+     - 1
+   * - Floorplan
+     - 5 min 18 s
+     - 8
+   * - Placement
+     - 29 min 5 s (global placement 16 min 52 s)
+     - 8
+   * - Clock tree (tree 3), with the post-tree script and its repair
+     - 27 min 31 s (the post-tree script 19 min 10 s)
+     - 12
+   * - Global route, with repair
+     - 29 min 15 s
+     - 12
+
+Clock trees
+-----------
+
+Each tree was judged at the tree stage with ``tools/check_clock.py`` at SS on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - First closure run, tree stage
+     - Tree 1
+     - Tree 2
+     - Tree 3 (kept)
+   * - core_clk skew, SS (80 ps)
+     - 115.7
+     - 125.0
+     - 125.0
+     - 125.0
+   * - core_clk insertion, SS (350 ps)
+     - 359.1
+     - 371.7
+     - 371.7
+     - 371.7
+   * - core_clk SRAM lead, SS (0 to 40 ps)
+     - -78.6 to +37.1
+     - -54.0 to +13.0
+     - -54.2 to +12.8
+     - -54.2 to +12.8
+   * - fab_clk skew, SS (80 ps)
+     - not recorded
+     - 90.7
+     - 213.8
+     - 76.9
+   * - fab port registers from their mean, SS (50 ps)
+     - 30.6
+     - 82.9
+     - 114.7
+     - 45.3
+
+Tree 1 (the scripts of commit 770f6b3 with the SRAM and ``scan_mode`` changes below): the tree builder
+clustered two stage-1 flops at the east end of the band onto a leaf at the west end, through a repair
+buffer (``wire29405``, BUFx6f): 276 ps at SS and 174 ps at FF against a band mean of 196 and 125 ps,
+with 90 ps of slew. That made fab_clk's skew 90.7 ps, and the post-tree hold repair ended at -70.3 ps on
+``u_fab_pipe/rsp_stage[9]``'s input, which the band's fence leaves. Since the fab_clk skew was already
+over 74 ps, the post-tree script put no stage-2 buffer in.
+
+Tree 2 (commit f6917f7): every band flop whose leaf buffer stands more than 30 um away, or drives fewer
+than five band flops, moves to the nearest leaf that drives five or more (``ftm_band_strays``); 112 flops
+moved. The stage-2 buffers then went in, and a new pass padded each early stage-2 buffer with BUFx2 cells,
+one for each 8 ps it was early at FF. A pad gave more than 8 ps at FF, so the padded buffers overshot
+the latest, which moved the target up in every pass (latest stage-2 mean 137.6, 146.7, 152.0, 157.8,
+163.2 ps at FF over five passes, 289 pads). At SS the pads count about twice, and fab_clk's skew became
+213.8 ps. The pass was dropped (commit b42342d).
+
+Tree 3 (commit b42342d) keeps the moves of the stray flops and one stage-2 buffer a leaf, and passes the
+fab_clk skew and the fab port target. The SRAM hang now counts distance from the clock pin rather than
+the macro's outline and takes back a move that left a macro further from its lead:
+``u_session/u_record_high`` went from 84 ps late (first closure run, routed) to 12.5 ps late at the tree
+stage, and the first-path RAMs from 33 ps late (tree 1) to 11.6 ps late or better. The RAM behind the
+IFFT stage 3 clock gate (``g_bank[0].g_64``) stays 54 ps late: it can only hang on that gate's tree,
+whose registers come 43 ps after the core_clk mean on average and spread over 92 ps inside the gated
+tree. That gated tree, the clock-gate balance (24 ps off after four passes) and the insertion of the
+gated registers set core_clk's skew and insertion; they were not changed in this run.
+
+The 112 moved flops include bottom-row flops that were only more than 30 um from a good leaf buffer
+above the band, not only the strays. Their new leaves broke the order of the scan chains in the band,
+which was stitched before the tree: see hold below. A limit of about 60 um would move only the strays.
+
+``scan_mode``
+-------------
+
+The post-tree script lifts the case analysis on ``scan_mode`` for one electrical repair and sets it
+again. The repair found 8 slew violations and inserted 16 buffers in 8 nets.
+
+Global route
+------------
+
+No overflow (M2 48.9%, M3 26.3%, M4 27.8% used). Setup after repair +0.54 ps (43 cells resized). Hold
+repair added 352 buffers and ended at -56.5 ps on ``u_fab_pipe/req_stage[51]/SI``, a chain link inside
+the band, where no hold buffer goes; the post-tree hold repair had added 3,830.
+
+Routed-database ECO
+-------------------
+
+The first closure run's ECO added cells and routed them again in the same session as the extracted
+parasitics, which reached 49 GB. This run first split it into a repair session and a routing session.
+It was tried on the platform's small ``gcd`` block, routed with a tighter clock in a scratch folder:
+
+- With incremental global routing started before the repair, ``repair_timing`` stopped with RSZ-0074
+  (a global route short of a pin), also after a fresh global route.
+- With incremental global routing started after the repair, the first pin swap stopped the session
+  (signal 11 in the global router's dirty-net record).
+- With buffering, cloning and buffer removal left out, the repair ran, but the detailed route of the
+  changed nets failed its connectivity check (DRT-0206, guides that miss pins).
+
+The ECO is therefore threshold swaps only (``flow/eco.tcl``): the flavours of an ASAP7 cell share outline
+and pins, so the routed wires stay. On ``gcd`` with a 240 ps clock and 45 ps of hold uncertainty it
+swapped 172 cells, setup went from -62.0 to -38.7 ps and hold from -17.0 to -14.0 ps, and a second call
+found its stamp and did nothing.
