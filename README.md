@@ -99,8 +99,9 @@ Closed:
   `ci: 9 passed, 0 failed` (place 2,020 s, mutants 204 s).
 
 Open (each with its figure in `signoff/pending`):
-- Setup, -10.8 ps at SS on two session paths. The routed-database ECO (`flow/eco.tcl`) repaired them but
-  its detailed route ran out of memory (49 GB at 10 threads), so it is off.
+- Setup, -10.8 ps at SS on two session paths in the closure run. The routed-database ECO that added
+  cells ran out of memory there; it is now a threshold-swap ECO (`flow/eco.tcl`) that changes no wire,
+  run in the second closure run (runs/closure-run-2.rst), whose figures are not in yet.
 - Hold at FF on 13 endpoints (-4.9 ps), through-bus inputs and the ingress FIFO's write data, and shift
   hold on 41 band chain links (-15.1 ps), where the band takes no hold buffer; the band's need the fab_clk
   leaves of the band balanced to a few ps.
