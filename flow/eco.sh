@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Routed-database ECO between detailed routing and fill (flow/eco.tcl, threshold swaps only).
 # Usage: flow/eco.sh RESULTS_DIR ORFS-COMMAND...
-# The router's database is kept as 5_2_route_router.odb; eco.tcl reads it and, where it swaps a cell,
-# writes 5_2_route.odb again. A stamp holds the checksum of the database that the ECO left, so that it
+# The router's database is kept as 5_2_route_router.odb; eco.tcl reads it and lists its swaps, and
+# eco_apply.tcl applies them to it and writes 5_2_route.odb again. A stamp holds the checksum of the database that the ECO left, so that it
 # runs once for each new detailed route.
 set -euo pipefail
 results=$1
@@ -14,5 +14,8 @@ if [[ -f $stamp ]] && [[ "$(sha1sum <"$results/5_2_route.odb")" == "$(cat "$stam
   exit 0
 fi
 cp "$results/5_2_route.odb" "$results/5_2_route_router.odb"
+rm -f "$results/5_2_eco_swaps.txt"
 "$@" NUM_CORES="${ECO_CORES:-8}" run RUN_SCRIPT="$flow/eco.tcl" RUN_LOG_NAME_STEM=5_2_eco
+[[ -f $results/5_2_eco_swaps.txt ]] || { echo "ECO: no swap list written"; exit 1; }
+"$@" NUM_CORES=1 run RUN_SCRIPT="$flow/eco_apply.tcl" RUN_LOG_NAME_STEM=5_2_eco_apply
 sha1sum <"$results/5_2_route.odb" >"$stamp"

@@ -98,6 +98,11 @@ proc ftm_setup_through {inst} {
   return $worst
 }
 
+set ::ftm_eco_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set ::ftm_eco_masters [$inst getName] [[$inst getMaster] getName]
+}
+
 define_process_corner -ext_model_index 0 X
 ftm_eco_extract 5_2_route_eco_before
 lassign [ftm_eco_report "after detailed routing"] setup_count setup_worst hold_count hold_worst
@@ -157,9 +162,16 @@ for {set round 0} {$round < 3 && $hold_count} {incr round} {
   }
 }
 
-if {$swaps} {
-  write_db $::env(RESULTS_DIR)/5_2_route.odb
-  puts "ECO: $swaps threshold swaps, routed database written"
-} else {
-  puts "ECO: no swap made"
+# The swaps go to a list that eco_apply.tcl applies to the router's database in a session of its own:
+# extract_parasitics drops the router's patches from the database in memory, and a database written
+# after it lost 15 M2 shapes against its GDS (the sign-off command's lvs, gds/wires).
+set list [open $::env(RESULTS_DIR)/5_2_eco_swaps.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict get $::ftm_eco_masters $name] ne $master} {
+    puts $list [list $name $master]
+  }
 }
+close $list
+puts "ECO: $swaps threshold swaps listed"

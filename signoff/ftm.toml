@@ -67,6 +67,15 @@ names = ["mac_desc_data[32]", "mac_desc_data[33]", "mac_desc_data[34]", "mac_des
 reason = "bits [39:32] and [51:49] of a descriptor are defined as 0"
 
 # Crossings
+# The scan_out entry comes first: chain 21 ends on u_mac_if.freed_gray[1], which the synchroniser entry
+# below also names, and the first entry that matches takes a crossing.
+[[crossing]]
+scheme = "other"
+from = ["u_fab_pipe.rsp_stage[203]", "u_mac_if.freed_gray[1]", "u_rst_fab_fab.delay[1]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flops of chains 21 to 23 drive scan_out, whose data means something only while scan_en is 1, in shift, where every clock runs at 100 MHz and the port is timed with the chains; the func constraints time scan_out against core_clk only so that the port has a bound"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.wr_gray", "u_ingress.rd_gray", "u_mac_if.freed_gray", "u_mac_if.written_gray"]
@@ -93,9 +102,3 @@ from = ["core_rst_n", "phy_rst_n", "mac_rst_n"]
 modes = ["func"]
 reason = "each raw reset reaches the other clock domains only through their own ftm_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["u_fab_pipe.rsp_stage[203]", "u_mac_if.queue[0][40]", "u_rst_fab_fab.delay[1]"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last flops of chains 21 to 23 drive scan_out, whose data means something only while scan_en is 1, in shift, where every clock runs at 100 MHz and the port is timed with the chains; the func constraints time scan_out against core_clk only so that the port has a bound"
