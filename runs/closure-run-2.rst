@@ -132,3 +132,75 @@ The ECO is therefore threshold swaps only (``flow/eco.tcl``): the flavours of an
 and pins, so the routed wires stay. On ``gcd`` with a 240 ps clock and 45 ps of hold uncertainty it
 swapped 172 cells, setup went from -62.0 to -38.7 ps and hold from -17.0 to -14.0 ps, and a second call
 found its stamp and did nothing.
+
+Detailed route
+--------------
+
+The router ran to its own end at 10 threads: no violation after eight passes, in 2 h 18 min of routing
+(2 h 31 min for the step) at a peak of 43.2 GB::
+
+   [INFO DRT-0199]   Number of violations = 48215.     (pass 0, 40 min)
+   [INFO DRT-0199]   Number of violations = 7514.
+   [INFO DRT-0199]   Number of violations = 6438.
+   [INFO DRT-0199]   Number of violations = 313.
+   [INFO DRT-0199]   Number of violations = 0.         (pass 7)
+   Total wire length = 772105 um.
+   Total number of vias = 1376173.
+
+The ECO on the routed database, in a session of its own at 8 threads, took about 5 minutes (commit
+f8aa170)::
+
+   ECO after detailed routing: setup 1 endpoints, worst -0.7 ps; hold 157 endpoints, worst -47.4 ps
+   ECO setup round 0, 12 cells faster: setup 0 endpoints, worst 0.0 ps; hold 157 endpoints, worst -47.4 ps
+   ECO hold round 0, 7 cells slower: setup 0 endpoints, worst 0.0 ps; hold 153 endpoints, worst -47.4 ps
+   ECO hold round 1, 0 cells slower: setup 0 endpoints, worst 0.0 ps; hold 153 endpoints, worst -47.4 ps
+   ECO: 19 threshold swaps, routed database written
+
+Its timing is the flow's: the functional constraints with ``scan_en`` free, so the 153 hold endpoints
+left are mostly chain links in the band, whose cells it leaves. The fill step took the band's 778
+blockages off and placed 159,889 filler and decap cells.
+
+The router's patches
+--------------------
+
+That ECO wrote the routed database from the session in which it had extracted the parasitics, and
+``extract_parasitics`` drops the router's patches from the database in memory. The first sign-off of the
+run (commit f8aa170, ``signoff run signoff/ftm.toml --record -j 10``, stopped after 34 minutes once the
+cause was known) failed lvs and drc on it::
+
+   fail gds/wires: 15 wires, vias or pins of the database are missing from the GDS: on M2 at
+     262.194 47.403 um, on M2 at 50.736 63.297 um, ... and 10 more
+   fail rule/V1.M2.EN.2: 31538 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   fail rule/M3.S.6: 2566 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   fail rule/M2.S.6: 498 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+
+None of the 19 swapped cells lies at those places. The ECO now only lists its swaps, and a second
+session without extraction (``flow/eco_apply.tcl``) applies them to the router's database (commit
+d70a926). The ECO, fill and final stages ran again from the same routed database in a copy of the build
+folder at 4 threads: the same 19 swaps, and a Verilog netlist identical to the first one (``cmp``), so
+the scan and reset simulations of the first one stand for it.
+
+The same sign-off failed crossings: chain 21 now ends on ``u_mac_if.freed_gray[1]``, which the
+synchroniser entry names, so that entry took the crossing to ``scan_out[21]`` and failed it. The
+scan_out entry now comes first and names that flop (commit d70a926).
+
+Its other results, which the second pass of the ECO does not change (same cells, same wires apart from
+the patches):
+
+- slack: setup met in both modes at every corner, so the setup row of ``signoff/pending`` covers nothing.
+  func hold -21.0 ps at SS, -33.8 at TT and -44.5 at FF on through-bus inputs (78 to 93 endpoints,
+  ``fab_req_in[16]`` to ``u_fab_pipe/req_stage[16]``); shift hold -35.5 ps at SS, -46.6 at TT and -53.9
+  at FF on band chain links (92 to 146 endpoints, ``req_stage[64]`` to ``req_stage[63]/SI``). Both are
+  worse than in the first closure run (-4.9 and -15.1 ps at FF).
+- electrical: the ``scan_mode`` net passes; one pin is over, ``scan_in_19_buffer/A`` at 0.3315 ns at SS
+  (limit 0.32).
+- power, parasitics, corners, equiv, gatesim, grid, rtl, bench, coverage, mutants, design, structure,
+  placement, size and lock passed.
+
+The likely cause of the worse band hold, from the tree stage's log and the geometry, not measured leaf
+by leaf: the stray-flop pass moved 112 flops rather than the few strays. With the leaf buffers above the
+band, a flop in the band's lowest rows can lie more than 30 um from its leaf buffer, so flops of the
+bottom rows moved onto other leaves, which then carried more load and came later. Stage 1 is clocked after the mean there (the post-tree script measured its
+latest flop 13.1 ps after the mean at FF), and the chains, stitched in the band before the tree, now
+link flops on different leaves. The next tree should move only flops whose leaf is across the band
+(more than about 60 um away), and stitch the band's chain links after the tree by leaf.
