@@ -61,3 +61,12 @@ before repair where no clock tree was built. Each run has its record beside this
      - 0 at global route; 0 router violations after nine passes
      - no judged marker (76,506 in stock classes); LVS clean
      - 132,091 logic cells, 17,859 um2, 5,729 hold buffers (2.34%), 56.2% utilization, die 273.0 x 170.6 um
+   * - closure-run-2
+     - 7660eae, b42342d (tree, global and detailed route), d70a926 (ECO, final stages)
+     - GDS and the full sign-off (three trees judged, threshold-swap ECO)
+     - met in func and shift at every corner (ECO: -0.7 to 0 by 12 swaps)
+     - 0
+     - func -44.5 at FF (93 band inputs), shift -53.9 at FF (146 band chain links)
+     - 0 at global route; 0 router violations after eight passes
+     - no judged marker (76,179 in stock classes); LVS passes
+     - 131,131 logic cells, 17,785 um2, 4,731 hold buffers (1.94%), 56.0% utilization, die 273.0 x 170.6 um

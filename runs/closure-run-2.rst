@@ -204,3 +204,72 @@ bottom rows moved onto other leaves, which then carried more load and came later
 latest flop 13.1 ps after the mean at FF), and the chains, stitched in the band before the tree, now
 link flops on different leaves. The next tree should move only flops whose leaf is across the band
 (more than about 60 um away), and stitch the band's chain links after the tree by leaf.
+
+Sign-off
+--------
+
+``signoff run signoff/ftm.toml --record -j 10`` at commit d70a926 on the final database, with the own
+scripts beside it at 2 threads. The checks reported by the time of writing::
+
+   PASS  lock, placement, size, structure, design, bench, grid, coverage, equiv
+   PASS  crossings    8 of 8 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim, power, parasitics, corners, mutants, macros, rtl
+   PASS  ir           2 of 2 items passed      (VDD 2.24%, 15.7 mV; VSS 1.40%, 9.8 mV; 148 mW)
+   PASS  drc          3 of 3 items passed      (76,179 markers in 18 stock classes, not judged)
+   OPEN  electrical   11 of 13 items passed    (scan_in_19_buffer/A, 0.3315 ns at SS)
+   FAIL  slack        33 of 40 items passed    (band hold in func and shift, and the setup row of
+                                                signoff/pending, which now covers nothing)
+
+The pending file that the run read still had the first closure run's setup row; it is gone now.
+
+Own scripts on the final database and its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First closure run
+     - Second closure run
+   * - core_clk skew, SS / FF (80 ps)
+     - 122.2 / 108.4
+     - 99.2 / 72.9
+   * - core_clk insertion at SS (350 ps)
+     - 336.6
+     - 324.5
+   * - SRAM lead at SS (0 to 40 ps)
+     - -84.4 to +37.8
+     - -37.7 to +21.3
+   * - ctl_clk mean against core_clk, SS / FF
+     - +11.2 / -3.8
+     - +6.9 / -7.0
+   * - fab port registers from their mean, SS / FF (50 ps)
+     - 36.6 / 21.3
+     - 42.1 / 22.2
+   * - hold buffers, share of logic-cell area
+     - 5,729, 2.34%
+     - 4,731, 1.94%
+   * - SLVT share of logic cells (28%)
+     - 27.24%
+     - 27.43%
+   * - scan chains
+     - 24 of 662 to 663, 4 lockup latches
+     - 24 of 662 to 663, 4 lockup latches
+   * - scan shift simulation
+     - pass; the broken copy fails
+     - pass (328 s); the broken copy fails
+   * - reset simulation
+     - 9 control outputs known
+     - 9 control outputs known, ``mac_rpt_last`` among them; the copies without reset fail
+
+``tools/test_own_checks.sh`` passed every case. The hand-off views and the hold report were not rebuilt
+on this database.
+
+Failed or unchecked
+-------------------
+
+- Band hold in func and shift, worse than in the first closure run (see above), and the one slew pin.
+- core_clk skew at SS and the SRAM lead, set by the IFFT stage 3 gated tree.
+- The hand-off views, the hold report and CI were not run on this database or commit.
+- The run was not one ``make signoff`` from a clean checkout: the tree ran three times and the ECO twice,
+  on scripts committed between the stages as said above.

@@ -21,36 +21,33 @@ Not signed off, and not released. The RTL is frozen at commit 7660eae: the froze
 change, justified by the first full pass's setup miss, that takes the software request into core_clk
 before it steers the session record.
 
-Figures come from the closure run (runs/closure-run.rst): RTL of 7660eae, flow of 7a3aea1 to a6fa8aa,
-sign-off by `signoff run signoff/ftm.toml --record -j 10` at commit a6fa8aa plus the crossing entry for
-the scan outputs. That run ended `SIGNOFF FAIL` with 18 checks passing. Slack, electrical, the clock
-slew of one pin and the own core_clk skew and SRAM lead checks miss; crossings then passed with the
-scan_out entry
-(`--only crossings`); drc, lvs, ir, routing, sdc and constrained failed only because their pending rows
-no longer covered anything, and those rows are gone. Each remaining miss stands in `signoff/pending`
-with its figure and cause.
+Figures come from the second closure run (runs/closure-run-2.rst): RTL of 7660eae, rebuilt from an empty
+build folder, the tree and global route on commit b42342d, the ECO and final stages on d70a926, sign-off
+by `signoff run signoff/ftm.toml --record -j 10` at commit d70a926. That run had not ended when this was written: routing, clocks, sdc, constrained and exceptions were still running; slack failed and electrical is open. Setup
+now passes; hold in the band, one slew pin and the own core_clk skew and SRAM lead miss. Each miss
+stands in `signoff/pending` with its figure and cause.
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
-| Setup at SS, TT and FF, both modes | func: -10.8 ps at SS on 2 endpoints (`u_session/op_slot` to `diff_late`), met at TT and FF; shift met | signoff slack |
-| Hold at SS, TT and FF, both modes | func: -4.9 ps at FF on 13 through-bus inputs, met at SS and TT; shift: -15.1 ps at FF on 41 band chain links, -0.6 ps at SS on 1 | signoff slack |
-| Hold buffers under 10% of cell area | 5,729 buffers, 2.34% of logic-cell area | tools/check_cells.py |
-| Skew 80 ps per domain, SRAM pins included | core_clk 122.2 ps at SS, 108.4 at FF; ctl, phy, mac, fab 24.5, 28.2, 49.6, 72.7 at SS | tools/check_clock.py |
-| core_clk against ctl_clk, 80 ps | ctl_clk +11.2 ps at SS, -3.8 at FF | tools/check_clock.py |
-| Insertion delay 350 ps | core_clk 336.6 ps at SS; others 106 to 272 | tools/check_clock.py |
-| SRAM clock pins 0 to 40 ps ahead at SS | core_clk SRAMs -84.4 (`u_session/u_record_high`) to +37.8 ps; phy +17.9, mac +28.4 | tools/check_clock.py |
-| Through-bus port registers within 50 ps of their mean | 36.6 ps at SS, 21.3 at FF | tools/check_clock.py |
-| SLVT at most 28% of cells | 27.24% of logic cells | tools/check_cells.py |
-| Static IR drop 3% per rail, 4 mW per SRAM | VDD 2.24% (15.7 mV at the reports RAM), VSS 1.40%, at 147.7 mW | signoff ir, power |
-| DRC, LVS | no judged DRC marker (76,506 in 19 rule classes that stock blocks also break); LVS clean | signoff drc, lvs |
-| Routing | 0 router violations after nine passes, 772,899 um of wire | signoff routing |
-| Slew, capacitance | slew up to 0.52 ns on 11 reset-synchronizer pins fed by the `scan_mode` buffer; clock slew 76.7 ps at TT on one band flop (limit 60) | signoff electrical, clocks |
+| Setup at SS, TT and FF, both modes | met in func and shift at every corner (the ECO swapped 12 cells for -0.7 ps) | signoff slack |
+| Hold at SS, TT and FF, both modes | func: -44.5 ps at FF, -21.0 at SS, on up to 93 through-bus inputs; shift: -53.9 ps at FF, -35.5 at SS, on up to 146 band chain links | signoff slack |
+| Hold buffers under 10% of cell area | 4,731 buffers, 1.94% of logic-cell area | tools/check_cells.py |
+| Skew 80 ps per domain, SRAM pins included | core_clk 99.2 ps at SS, 72.9 at FF; ctl, phy, mac, fab 28.2, 28.9, 44.2, 77.8 at SS | tools/check_clock.py |
+| core_clk against ctl_clk, 80 ps | ctl_clk +6.9 ps at SS, -7.0 at FF | tools/check_clock.py |
+| Insertion delay 350 ps | core_clk 324.5 ps at SS; others 109 to 271 | tools/check_clock.py |
+| SRAM clock pins 0 to 40 ps ahead at SS | core_clk SRAMs -37.7 (IFFT stage 3's RAM, behind its clock gate) to +21.3 ps, the record RAMs -0.0 and +1.9; phy +17.5, mac +31.5 | tools/check_clock.py |
+| Through-bus port registers within 50 ps of their mean | 42.1 ps at SS, 22.2 at FF | tools/check_clock.py |
+| SLVT at most 28% of cells | 27.43% of logic cells | tools/check_cells.py |
+| Static IR drop 3% per rail, 4 mW per SRAM | VDD 2.24% (15.7 mV), VSS 1.40% (9.8 mV), at 148 mW | signoff ir, power |
+| DRC, LVS | no judged DRC marker (76,179 in 18 rule classes that stock blocks also break); LVS clean | signoff drc, lvs |
+| Routing | 0 router violations after eight passes, 772,105 um of wire (the router); the sign-off routing check had not reported | signoff routing |
+| Slew, capacitance | one pin over, `scan_in_19_buffer/A` at 0.3315 ns at SS (limit 0.32); the `scan_mode` net passes; clock slew not yet reported | signoff electrical, clocks |
 | 24 scan chains within 5% | 24 chains of 662 to 663 flops, spread 0.15%, 4 lockup latches | tools/check_scan_chains.py |
 | Scan shift through every chain | 24 chains pass on the routed netlist; the copy with one chain cut fails | tools/scan_sim.py |
-| No control output unknown after reset | 9 control outputs known after reset on the routed netlist | tools/reset_sim.py |
+| No control output unknown after reset | 9 control outputs known after reset on the routed netlist, `mac_rpt_last` among them | tools/reset_sim.py |
 | Last tone out of ingress to last report word, 1,300 cycles | 755 (an upper bound, measured at the ports) | signoff bench |
 | One received frame at the PHY's maximum rate, 2,100 cycles | 2,057 | signoff bench, `workload` |
-| Outline, die area at most 46,600 um2 | 273.024 x 170.64 um, 46,588.8 um2; 56.2% of the core used | config, tools/check_cells.py |
+| Outline, die area at most 46,600 um2 | 273.024 x 170.64 um, 46,588.8 um2; 56.0% of the core used | config, tools/check_cells.py |
 | Mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff mutants |
 | Coverage, 90% of lines and branches | 97.9% of lines, 96.4% of branches | signoff coverage |
 
@@ -75,8 +72,8 @@ constraint checks. It closes with `ci: N passed, N failed`.
 
 `make signoff` rebuilds the layout to GDS, runs `signoff run signoff/ftm.toml` in both modes at SS, TT
 and FF, then the own scripts of `doc/signoff.rst` with their bad-input tests, and builds the hand-off
-views into `build/handoff/` (`make handoff`). It takes about four hours, and detailed routing needs about
-42 GB at 10 threads.
+views into `build/handoff/` (`make handoff`). In the second closure run the stages to GDS took about 4 h
+40 min (detailed routing 2 h 31 min at 10 threads, 43.2 GB at its peak) and the sign-off about 40 min.
 
 ## Closed and open
 
@@ -89,25 +86,26 @@ Closed:
   high) answered by a k-induction proof in `tests/cases/proofs`; coverage 97.9% and 96.4%.
 - Constraints by mode, with a reason above every exception and the proofs of those inside one clock in
   `doc/signoff.rst`; sdc passes.
-- The power grid with narrow via stacks: routing to zero violations, and DRC, LVS, IR and routing pass.
-- Through-bus band sized for slew and capacitance, with fillers and taps in every row.
+- The power grid with narrow via stacks; routing to zero violations in both closure runs.
+- Setup in both modes at every corner, through the threshold-swap ECO on the routed database
+  (`flow/eco.sh`, `flow/eco.tcl`, `flow/eco_apply.tcl`), which changes no wire.
+- The `scan_mode` net's slew, and the record SRAM's clock (from 84 ps late to on the register mean).
+- core_clk insertion (324.5 ps at SS), and skew at FF (72.9 ps).
 - 24 scan chains, and the shift and reset simulations of the routed netlist.
-- Hand-off views of the closure run with their read-backs and broken-copy tests (`make handoff`, all
-  fourteen read-backs pass), and the hold report by mode and corner (`make hold-report`,
-  runs/hold-report.rst).
+- Hand-off views of the first closure run with their read-backs and broken-copy tests (`make handoff`),
+  and the hold report by mode and corner (`make hold-report`, runs/hold-report.rst). Neither was
+  rebuilt on the second closure run.
 - CI: a dry run of `.ci/run` in a fresh clone at commit a6fa8aa with an empty HOME ended
-  `ci: 9 passed, 0 failed` (place 2,020 s, mutants 204 s).
+  `ci: 9 passed, 0 failed`. It was not run again; the later commits change the flow after placement,
+  the ECO, the sign-off configuration's crossing entries and the documents.
 
 Open (each with its figure in `signoff/pending`):
-- Setup, -10.8 ps at SS on two session paths in the closure run. The routed-database ECO that added
-  cells ran out of memory there; it is now a threshold-swap ECO (`flow/eco.tcl`) that changes no wire,
-  run in the second closure run (runs/closure-run-2.rst), whose figures are not in yet.
-- Hold at FF on 13 endpoints (-4.9 ps), through-bus inputs and the ingress FIFO's write data, and shift
-  hold on 41 band chain links (-15.1 ps), where the band takes no hold buffer; the band's need the fab_clk
-  leaves of the band balanced to a few ps.
-- Slew on the `scan_mode` net to the reset synchronizers (0.52 ns), which repair skips because the port is
-  held by case analysis.
-- core_clk skew (122 ps at SS) and SRAM lead: one SRAM (`u_session/u_record_high`) is clocked 84 ps after
-  the register mean. Two attempts to re-hang it by arrival (taps, and leaf moves in the ECO) made the tree
-  worse and were dropped.
+- Hold in the band: func -44.5 ps at FF on through-bus inputs and shift -53.9 ps at FF on band chain
+  links, both worse than in the first closure run (-4.9 and -15.1). The tree stage's stray-flop pass
+  moved 112 band flops to other fab_clk leaves, where only the few strays across the band should move,
+  and the band's chains were stitched before the tree. The band takes no hold buffer.
+- Slew of 0.3315 ns (limit 0.32) on one scan port buffer's input.
+- core_clk skew at SS (99.2 ps) and SRAM lead (-37.7 ps): the IFFT stage 3 gated tree and its RAM.
+  Three attempts in all (SRAM taps, leaf moves in an ECO, hang by arrival from the clock pin) have
+  moved the record RAM onto the mean but not this gated tree.
 - Release 1.0 has not been made: `make signoff` has not passed from a clean checkout.
