@@ -217,6 +217,7 @@ scripts beside it at 2 threads. The checks reported by the time of writing::
    PASS  gatesim, power, parasitics, corners, mutants, macros, rtl
    PASS  ir           2 of 2 items passed      (VDD 2.24%, 15.7 mV; VSS 1.40%, 9.8 mV; 148 mW)
    PASS  drc          3 of 3 items passed      (76,179 markers in 18 stock classes, not judged)
+   PASS  routing      6 of 6 items passed
    OPEN  electrical   11 of 13 items passed    (scan_in_19_buffer/A, 0.3315 ns at SS)
    FAIL  slack        33 of 40 items passed    (band hold in func and shift, and the setup row of
                                                 signoff/pending, which now covers nothing)

@@ -23,7 +23,7 @@ before it steers the session record.
 
 Figures come from the second closure run (runs/closure-run-2.rst): RTL of 7660eae, rebuilt from an empty
 build folder, the tree and global route on commit b42342d, the ECO and final stages on d70a926, sign-off
-by `signoff run signoff/ftm.toml --record -j 10` at commit d70a926. That run had not ended when this was written: routing, clocks, sdc, constrained and exceptions were still running; slack failed and electrical is open. Setup
+by `signoff run signoff/ftm.toml --record -j 10` at commit d70a926. That run had not ended when this was written: clocks, sdc, constrained and exceptions were still running; routing, drc, lvs, ir and crossings passed, slack failed and electrical is open. Setup
 now passes; hold in the band, one slew pin and the own core_clk skew and SRAM lead miss. Each miss
 stands in `signoff/pending` with its figure and cause.
 
@@ -40,7 +40,7 @@ stands in `signoff/pending` with its figure and cause.
 | SLVT at most 28% of cells | 27.43% of logic cells | tools/check_cells.py |
 | Static IR drop 3% per rail, 4 mW per SRAM | VDD 2.24% (15.7 mV), VSS 1.40% (9.8 mV), at 148 mW | signoff ir, power |
 | DRC, LVS | no judged DRC marker (76,179 in 18 rule classes that stock blocks also break); LVS clean | signoff drc, lvs |
-| Routing | 0 router violations after eight passes, 772,105 um of wire (the router); the sign-off routing check had not reported | signoff routing |
+| Routing | 0 router violations after eight passes, 772,105 um of wire; the sign-off routing check passes | signoff routing |
 | Slew, capacitance | one pin over, `scan_in_19_buffer/A` at 0.3315 ns at SS (limit 0.32); the `scan_mode` net passes; clock slew not yet reported | signoff electrical, clocks |
 | 24 scan chains within 5% | 24 chains of 662 to 663 flops, spread 0.15%, 4 lockup latches | tools/check_scan_chains.py |
 | Scan shift through every chain | 24 chains pass on the routed netlist; the copy with one chain cut fails | tools/scan_sim.py |
