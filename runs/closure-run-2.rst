@@ -209,7 +209,14 @@ Sign-off
 --------
 
 ``signoff run signoff/ftm.toml --record -j 10`` at commit d70a926 on the final database, with the own
-scripts beside it at 2 threads. The checks reported by the time of writing::
+scripts beside it at 2 threads, took 64 min and ended::
+
+   SIGNOFF FAIL ftm (not signed off): 25 passed; failed: slack; open: clocks, electrical; not applicable:
+   frozen, antenna, rebuilt, levels, faults, record
+   figures: ... die_area_um2=46589 cell_area_um2=17808 wire_length_um=7.7211e+05 power_mw=147.67
+   setup_slack_ns=0.011496 hold_slack_ns=-0.053947
+
+Its checks::
 
    PASS  lock, placement, size, structure, design, bench, grid, coverage, equiv
    PASS  crossings    8 of 8 items passed
@@ -218,6 +225,9 @@ scripts beside it at 2 threads. The checks reported by the time of writing::
    PASS  ir           2 of 2 items passed      (VDD 2.24%, 15.7 mV; VSS 1.40%, 9.8 mV; 148 mW)
    PASS  drc          3 of 3 items passed      (76,179 markers in 18 stock classes, not judged)
    PASS  routing      6 of 6 items passed
+   PASS  sdc, constrained, exceptions, goals
+   OPEN  clocks       29 of 31 items passed    (clock slew 161.8 ps at TT on 92 band flop clock pins,
+                                                u_fab_pipe/req_stage[4]/CLK; limit 60)
    OPEN  electrical   11 of 13 items passed    (scan_in_19_buffer/A, 0.3315 ns at SS)
    FAIL  slack        33 of 40 items passed    (band hold in func and shift, and the setup row of
                                                 signoff/pending, which now covers nothing)
@@ -269,7 +279,8 @@ on this database.
 Failed or unchecked
 -------------------
 
-- Band hold in func and shift, worse than in the first closure run (see above), and the one slew pin.
+- Band hold in func and shift and the band's clock slew, worse than in the first closure run (see
+  above), and the one slew pin.
 - core_clk skew at SS and the SRAM lead, set by the IFFT stage 3 gated tree.
 - The hand-off views, the hold report and CI were not run on this database or commit.
 - The run was not one ``make signoff`` from a clean checkout: the tree ran three times and the ECO twice,

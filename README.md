@@ -23,7 +23,7 @@ before it steers the session record.
 
 Figures come from the second closure run (runs/closure-run-2.rst): RTL of 7660eae, rebuilt from an empty
 build folder, the tree and global route on commit b42342d, the ECO and final stages on d70a926, sign-off
-by `signoff run signoff/ftm.toml --record -j 10` at commit d70a926. That run had not ended when this was written: clocks, sdc, constrained and exceptions were still running; routing, drc, lvs, ir and crossings passed, slack failed and electrical is open. Setup
+by `signoff run signoff/ftm.toml --record -j 10` at commit d70a926. That run ended `SIGNOFF FAIL` with 25 checks passing (routing, drc, lvs, ir, crossings, sdc, constrained and exceptions among them); slack failed, clocks and electrical are open. Setup
 now passes; hold in the band, one slew pin and the own core_clk skew and SRAM lead miss. Each miss
 stands in `signoff/pending` with its figure and cause.
 
@@ -41,7 +41,7 @@ stands in `signoff/pending` with its figure and cause.
 | Static IR drop 3% per rail, 4 mW per SRAM | VDD 2.24% (15.7 mV), VSS 1.40% (9.8 mV), at 148 mW | signoff ir, power |
 | DRC, LVS | no judged DRC marker (76,179 in 18 rule classes that stock blocks also break); LVS clean | signoff drc, lvs |
 | Routing | 0 router violations after eight passes, 772,105 um of wire; the sign-off routing check passes | signoff routing |
-| Slew, capacitance | one pin over, `scan_in_19_buffer/A` at 0.3315 ns at SS (limit 0.32); the `scan_mode` net passes; clock slew not yet reported | signoff electrical, clocks |
+| Slew, capacitance | one pin over, `scan_in_19_buffer/A` at 0.3315 ns at SS (limit 0.32); the `scan_mode` net passes; clock slew up to 161.8 ps at TT on 92 band flop clock pins (limit 60) | signoff electrical, clocks |
 | 24 scan chains within 5% | 24 chains of 662 to 663 flops, spread 0.15%, 4 lockup latches | tools/check_scan_chains.py |
 | Scan shift through every chain | 24 chains pass on the routed netlist; the copy with one chain cut fails | tools/scan_sim.py |
 | No control output unknown after reset | 9 control outputs known after reset on the routed netlist, `mac_rpt_last` among them | tools/reset_sim.py |
@@ -104,7 +104,8 @@ Open (each with its figure in `signoff/pending`):
   links, both worse than in the first closure run (-4.9 and -15.1). The tree stage's stray-flop pass
   moved 112 band flops to other fab_clk leaves, where only the few strays across the band should move,
   and the band's chains were stitched before the tree. The band takes no hold buffer.
-- Slew of 0.3315 ns (limit 0.32) on one scan port buffer's input.
+- Slew of 0.3315 ns (limit 0.32) on one scan port buffer's input, and clock slew up to 161.8 ps at TT on
+  92 band flop clock pins, from the same stray-flop moves.
 - core_clk skew at SS (99.2 ps) and SRAM lead (-37.7 ps): the IFFT stage 3 gated tree and its RAM.
   Three attempts in all (SRAM taps, leaf moves in an ECO, hang by arrival from the clock pin) have
   moved the record RAM onto the mean but not this gated tree.
