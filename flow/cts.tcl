@@ -308,15 +308,50 @@ proc ftm_balance_gates {root_name} {
 # SRAM clock pins onto the register tree by arrival
 # Each macro hangs on a branch of its own clock net's tree, gated or free, whose arrival puts it 20 ps
 # ahead of the mean of that clock's registers, inside the 0 to 40 ps lead. Both pins of a macro on one
-# clock share that net. Only branches with a load within 25 um are taken, since a long stub on a trunk
-# slows every register under it. Gate outputs and gate taps are left out for the same reason. Later
-# passes correct for the stub, measured against the load the branch was judged by.
+# clock share that net. Gate outputs and gate taps are left out. Later passes correct for the stub,
+# measured against the load the branch was judged by.
+# Each macro's pins hang behind a buffer of their own, placed at its first clock pin: in the second
+# closure run
+# the two clock pins of IFFT stage 3's g_bank[0].g_64 hung straight on a branch of the stage 3 gated
+# tree, 40 um from its driver, and the stub and the pins slowed the branch's seven leaves to 220 ps of
+# slew at SS and 30 to 60 ps after the other stage 3 leaves, which set core_clk's skew. With the buffer
+# the branch sees the stub's wire and one small input, not 50 fF of macro pins at the wire's far end,
+# so a branch farther than the 25 um that bounded the stub before may be taken. A buffer at the load
+# instead, tried on the second run's tree, left the macro pins 100 to 177 ps of slew at SS at the end of
+# the long wire.
+proc ftm_sram_buffer_site {buffer pin_box} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [$buffer getMaster]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  return [list $x [expr {$y - ($y - [$core yMin]) % [$master getHeight]}]]
+}
+
 proc ftm_hang_sram_clocks {} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
   set macros {}
   foreach entry $::ftm_sram_clocks {
     lassign $entry inst_name pin_name root_name
     dict lappend macros [list $inst_name $root_name] $pin_name
+  }
+  set drivers {}
+  dict for {key pins} $macros {
+    set name sram_clock_[dict size $drivers]
+    set driver [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$driver findITerm Y] connect $output
+    foreach pin_name $pins {
+      set iterm [[$block findInst [lindex $key 0]] findITerm $pin_name]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $output
+    }
+    $driver setPlacementStatus PLACED
+    dict set drivers $key $driver
   }
   set chosen {}
   set best {}
@@ -344,7 +379,9 @@ proc ftm_hang_sram_clocks {} {
       # The macro's clock pins lie on one edge, so distances count from the pin, not the macro: from the
       # macro's outline, a branch on its far side was taken with a stub across the macro.
       set pin_box [$first getBBox]
-      set stub 5.0
+      set buffer [dict get $drivers $key]
+      set input [$buffer findITerm A]
+      set stub 20.0
       if {$pass > 0} {
         set lead [expr {[dict get $means $clock_name] - [ftm_arrival $first max]}]
         set error [expr {abs($lead - 20)}]
@@ -355,17 +392,14 @@ proc ftm_hang_sram_clocks {} {
         # A move that made the lead worse is taken back, and the macro stays on its best branch
         if {[dict exists $best $key] && [lindex [dict get $best $key] 0] <= $error} {
           lassign [dict get $best $key] best_error best_net
-          foreach pin_name $pins {
-            set iterm [$inst findITerm $pin_name]
-            $iterm disconnect
-            $iterm connect $best_net
-          }
+          $input disconnect
+          $input connect $best_net
           dict set settled $key 1
           set off [expr {max($off, $best_error)}]
           continue
         }
         set off [expr {max($off, $error)}]
-        dict set best $key [list $error [$first getNet]]
+        dict set best $key [list $error [$input getNet]]
         # the last pass only measures, and takes back a worse move
         if {$pass == 3} {
           continue
@@ -378,38 +412,28 @@ proc ftm_hang_sram_clocks {} {
         foreach load [ftm_tree_loads [ftm_tree_nets $root]] {
           set driver [[lindex $load 0] getFirstOutput]
           if {$driver ne "NULL" && ![string match ICG* [[[$driver getInst] getMaster] getName]]
-              && ![string match clock_tap_* [[$driver getInst] getName]] && ![[[lindex $load 1] getMaster] isBlock]} {
+              && ![string match clock_tap_* [[$driver getInst] getName]] && ![[[lindex $load 1] getMaster] isBlock]
+              && ![string match sram_clock_* [[$driver getInst] getName]] && ![string match sram_clock_* [[lindex $load 1] getName]]} {
             lappend loads $load
           }
         }
         dict set trees $root_name $loads
       }
-      set near {}
-      foreach load [dict get $trees $root_name] {
-        if {[ftm_distance [lindex $load 1] $pin_box] <= 25} {
-          lappend near $load
+      lassign [ftm_net_by_arrival [dict get $trees $root_name] $pin_box [expr {$target - $stub}]] net load
+      if {[$input getNet] ne $net} {
+        if {[$input getNet] ne "NULL"} {
+          $input disconnect
         }
+        $input connect $net
       }
-      if {![llength $near]} {
-        set near [dict get $trees $root_name]
-      }
-      lassign [ftm_net_by_arrival $near $pin_box [expr {$target - $stub}]] net load
-      foreach pin_name $pins {
-        set iterm [$inst findITerm $pin_name]
-        if {[$iterm getNet] ne $net} {
-          if {[$iterm getNet] ne "NULL"} {
-            $iterm disconnect
-          }
-          $iterm connect $net
-        }
-      }
+      $buffer setLocation {*}[ftm_sram_buffer_site $buffer $pin_box]
       foreach iterm [$net getITerms] {
         if {[$iterm getInst] eq $load && [$iterm getIoType] eq "INPUT"} {
           dict set chosen $key [list $net $iterm]
         }
       }
       if {$pass == 0} {
-        puts "[join $pins ,] of $inst_name on [$net getName]"
+        puts "[join $pins ,] of $inst_name behind [$buffer getName] on [$net getName]"
       }
     }
     if {$pass > 0} {
@@ -418,6 +442,16 @@ proc ftm_hang_sram_clocks {} {
         break
       }
     }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {key pins} $macros {
+    lassign $key inst_name root_name
+    set first [[$block findInst $inst_name] findITerm [lindex $pins 0]]
+    set clock_name [ftm_clock_of [$block findNet $root_name]]
+    puts [format "SRAM %s %s: %.1f ps ahead of the %s mean at SS, behind %s on %s" $inst_name [join $pins ,] \
+      [expr {[dict get $means $clock_name] - [ftm_arrival $first max]}] $clock_name \
+      [[dict get $drivers $key] getName] [[[[dict get $drivers $key] findITerm A] getNet] getName]]
   }
 }
 
@@ -479,8 +513,14 @@ proc ftm_delay_stage_two {cell lead skew_limit} {
 # The tree builder's clustering can leave a few band flops on a leaf far from them: in one build a leaf
 # at the band's west end also drove two stage-1 flops at the east end through a repair buffer, 276 ps at
 # SS against a band mean of 196 ps, which gave fab_clk 91 ps of skew and those flops' inputs 70 ps of
-# hold miss. Every band flop whose leaf buffer stands farther than the limit, or drives fewer than five
-# band flops, moves to the nearest leaf buffer of the tree that drives at least five.
+# hold miss. A band leaf is a leaf buffer of the tree that drives at least five band flops. A band flop
+# whose leaf buffer stands farther than the limit moves to the nearest band leaf if that is less than half
+# as far; one on a net with no band leaf moves to the nearest band leaf if that is nearer or within half
+# the limit. No band leaf takes more than four moved flops, since each adds load and slew at the leaf.
+# The second closure run moved every flop more than 30 um from its leaf: 112 bottom-row flops went to
+# leaves as far away as their own, one leaf took about 80 of them, and its clock slew reached 161.8 ps.
+# The limit is now 60 um, more than a leaf's reach inside one end of the band (about 18 by 26 um) and
+# less than the band's length, so that only flops clocked from across the band move.
 proc ftm_band_strays {limit} {
   set block [ord::get_db_block]
   set sinks {}
@@ -501,22 +541,32 @@ proc ftm_band_strays {limit} {
     }
   }
   set moved 0
+  set taken {}
   foreach iterm $sinks {
     set net [$iterm getNet]
     set box [[$iterm getInst] getBBox]
     set driver [[$net getFirstOutput] getInst]
-    if {[ftm_distance $driver $box] <= $limit && [lsearch -index 0 $good $net] >= 0} {
+    set distance_now [ftm_distance $driver $box]
+    set on_band_leaf [expr {[lsearch -index 0 $good $net] >= 0}]
+    if {$on_band_leaf && $distance_now <= $limit} {
       continue
     }
     set best ""
     foreach leaf $good {
+      if {[dict exists $taken [lindex $leaf 0]] && [dict get $taken [lindex $leaf 0]] >= 4} {
+        continue
+      }
       set distance [ftm_distance [lindex $leaf 1] $box]
       if {$best eq "" || $distance < $best_distance} {
         set best [lindex $leaf 0]
         set best_distance $distance
       }
     }
-    if {$best ne "" && $best ne $net} {
+    if {$best eq "" || $best eq $net} {
+      continue
+    }
+    if {$on_band_leaf ? $best_distance < $distance_now / 2 : ($best_distance < $distance_now || $best_distance <= $limit / 2)} {
+      dict incr taken $best
       puts [format "Band: %s from %s to %s, %.1f um away" [[$iterm getInst] getName] [$driver getName] \
         [[[$best getFirstOutput] getInst] getName] $best_distance]
       $iterm disconnect

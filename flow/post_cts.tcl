@@ -1,11 +1,15 @@
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] band_chains.tcl]
 set ::clock_tree_built 1
 
-# Band flops onto leaves beside them
-ftm_band_strays 30
+# Band flops clocked from across the band onto leaves beside them
+ftm_band_strays 60
 
 # Through-bus stage 2 behind its own leaf buffers
 ftm_delay_stage_two BUFx4_ASAP7_75t_L 12 74
+
+# fab_clk buffers whose sinks see more than 60 ps of slew at SS with placement parasitics
+puts "Sized up [ftm_clock_slew fab_clk 60] fab_clk buffers"
 
 # Band flops closed again
 ftm_close_band
@@ -72,6 +76,9 @@ global_connect
 foreach buffer $::ftm_pad_buffers {
   $buffer setDoNotTouch 1
 }
+
+# Band chain links in clock order, once no clock edit is left (flow/band_chains.tcl)
+ftm_band_restitch [file join $::env(RESULTS_DIR) scan_chains.txt]
 
 # Port budgets count from the built tree, so the constraints are read again before repair
 read_sdc $::env(FTM_SDC)

@@ -162,6 +162,28 @@ proc ftm_scan_port_buffer {name input output flop} {
   $buffer setPlacementStatus PLACED
 }
 
+# Port buffer at its pin, inside the core
+# A scan_in buffer at the chain's first flop left the port's own wire as long as the way from the north
+# pins to that flop: 0.3315 ns of slew at SS on scan_in_19_buffer/A in the second closure run (limit
+# 0.32), on the port's own net, which the repair before and after global route left. At the pin, the
+# long wire is the buffer's output, an inner net like any other.
+proc ftm_scan_pin_buffer {name input output bterm} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::ftm_scan(port_buffer)]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} {
+    error "port [$bterm getName] has no pin"
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x [expr {$y - ($y - [$core yMin]) % [$master getHeight]}]
+  $buffer setPlacementStatus PLACED
+}
+
 # Delay line ahead of a scan_out port buffer, beside the last flop and above the band
 proc ftm_scan_port_delay {name feed flop} {
   set block [ord::get_db_block]
@@ -421,7 +443,7 @@ for {set chain 0} {$chain < $::ftm_scan(chains)} {incr chain} {
     $scan_in connect $port_net
   }
   set feed [odb::dbNet_create $block scan_in_${chain}_net]
-  ftm_scan_port_buffer scan_in_${chain}_buffer $port_net $feed [$block findInst [lindex $chains $chain 0]]
+  ftm_scan_pin_buffer scan_in_${chain}_buffer $port_net $feed $scan_in
   set previous ""
   set position 0
   set chain_lockups 0
