@@ -166,7 +166,9 @@ proc ftm_scan_port_buffer {name input output flop} {
 # A scan_in buffer at the chain's first flop left the port's own wire as long as the way from the north
 # pins to that flop: 0.3315 ns of slew at SS on scan_in_19_buffer/A in the second closure run (limit
 # 0.32), on the port's own net, which the repair before and after global route left. At the pin, the
-# long wire is the buffer's output, an inner net like any other.
+# long wire is the buffer's output, an inner net like any other. A second buffer at the first flop
+# (ftm_scan_port_buffer) ends that wire: repair cannot put a buffer in front of a band flop, which is
+# dont_touch, and stopped on a chain that starts in the band (RSZ-3006) when the wire reached it.
 proc ftm_scan_pin_buffer {name input output bterm} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::ftm_scan(port_buffer)]
@@ -387,7 +389,7 @@ for {set chain 0} {$chain < $::ftm_scan(chains)} {incr chain} {
       }
     }
   }
-  foreach name [list scan_in_${chain}_buffer scan_out_${chain}_buffer scan_lockup_${chain}_0] {
+  foreach name [list scan_in_${chain}_buffer scan_in_${chain}_near scan_out_${chain}_buffer scan_lockup_${chain}_0] {
     if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
       error "$name exists already: chains stitched already?"
     }
@@ -444,6 +446,9 @@ for {set chain 0} {$chain < $::ftm_scan(chains)} {incr chain} {
   }
   set feed [odb::dbNet_create $block scan_in_${chain}_net]
   ftm_scan_pin_buffer scan_in_${chain}_buffer $port_net $feed $scan_in
+  set near [odb::dbNet_create $block scan_in_${chain}_near_net]
+  ftm_scan_port_buffer scan_in_${chain}_near $feed $near [$block findInst [lindex $chains $chain 0]]
+  set feed $near
   set previous ""
   set position 0
   set chain_lockups 0
@@ -575,7 +580,7 @@ close $stream
 set shortest [::tcl::mathfunc::min {*}$lengths]
 set longest [::tcl::mathfunc::max {*}$lengths]
 puts "Scan chains: [llength $chains] over $flop_count flops, $shortest to $longest long,\
-  $lockups lockup latches, [expr {2 * [llength $chains]}] port buffers, $::ftm_scan(hops) hop buffers,\
+  $lockups lockup latches, [expr {3 * [llength $chains]}] port buffers, $::ftm_scan(hops) hop buffers,\
   $delay_lines scan_out delay lines, $swaps end swaps,\
   $ties_removed tie cells removed,\
   [expr {([clock milliseconds] - $start_time) / 1000.0}] s"
