@@ -434,7 +434,9 @@ other. They are stitched after placement. The flops are ordered by clock domain 
 fab) and along their places, and the sequence is cut into 24 chains of equal length. A chain stays within
 one clock tree where it can. Where it passes from one tree to the next it goes through a lockup latch
 (DLLx1) on the launching clock, which is transparent only while that clock is low. No chain ends on the
-first stage of a synchronizer. The flow writes the order of every chain (chain, position, instance,
+first stage of a synchronizer. Each ``scan_in`` pin has a buffer beside it. Once the clock trees are
+built, the flops that a chain passes in one end of the through-bus band are stitched again in order of
+their clock arrival, latest first. The flow writes the order of every chain (chain, position, instance,
 kind, domain) to ``scan_chains.txt`` beside the final database.
 
 Shift works like this:

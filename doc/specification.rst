@@ -855,15 +855,22 @@ six H-tree levels above the leaves and at least seven buffers from the pin to a 
 mean arrival of about 280 ps and a latest of about 360 ps at SS from the pin in the west half of the
 north edge. The clock gates hang on taps of the register tree chosen by arrival, so that each gated
 group's mean comes near the free registers' mean, rather than on a tree of their own. The SRAM clock pins
-are taken off before the tree is built and hung on a branch of their own clock within 25 um of the
-clock pin (not of the macro's outline) whose arrival puts them about 20 ps ahead of the register mean;
-a move that leaves a macro further from that lead is taken back. An SRAM behind a clock gate can only
-take a branch of the gated tree, so its lead follows that tree. ctl_clk's tree is padded at its root
-with four buffers to core_clk's mean. A band flop whose fab_clk leaf buffer stands more than 30 um away,
-or drives fewer than five band flops, moves to the nearest leaf that drives five or more; the tree
-builder had left flops at the east end on a leaf at the west end. The through-bus stage-2 flops then
-hang behind one buffer on each fab_clk leaf, so stage 1 is clocked ahead of the fab_clk mean for its
-input hold and stage 1 to stage 2 gains the step for setup.
+are taken off before the tree is built. Each macro's clock pins then hang behind a BUFx12 of their own,
+placed at the first clock pin, on the branch of their own clock whose arrival puts them about 20 ps ahead
+of the register mean; a move that leaves a macro further from that lead is taken back. The buffer keeps
+the macro's 50 fF of clock pins off the branch: hung straight on a branch 40 um away, the IFFT stage 3
+RAM had slowed seven leaves of that gated tree to 220 ps of slew at SS. An SRAM behind a clock gate can
+only take a branch of the gated tree, so its lead follows that tree. ctl_clk's tree is padded at its root
+with four buffers to core_clk's mean. A band flop whose fab_clk leaf buffer stands more than 60 um away
+(across the band) moves to the nearest leaf that drives five or more band flops, if that leaf is less
+than half as far, and a flop on a leaf that drives fewer than five moves to a nearer one; no leaf takes
+more than four. The tree builder had left flops at the east end on a leaf at the west end. The
+through-bus stage-2 flops then hang behind one buffer on each fab_clk leaf, so stage 1 is clocked ahead
+of the fab_clk mean for its input hold and stage 1 to stage 2 gains the step for setup. A fab_clk buffer
+whose sinks see more than 60 ps of slew at SS takes the next larger size. Last, each run of band flops
+that a scan chain passes straight in one end of the band is stitched again in order of clock arrival at
+FF, latest first, so that no link inside the band launches before it captures; band nets take no hold
+buffer.
 
 After detailed routing, a threshold-swap ECO (``flow/eco.tcl``) reads slack on the extracted wires and
 moves cells on setup-short paths one flavour faster and cells on hold-short paths one flavour slower,
