@@ -443,16 +443,84 @@ proc ftm_hang_sram_clocks {} {
       }
     }
   }
+  # A macro that still leads by less than 8 ps (routing moved such a lead by up to 2 ps) lacks the
+  # buffer's own delay, about 20 ps at SS, on a tree with no earlier branch to take: phy_clk's two
+  # levels, or a first-path RAM whose best branch came late. Its pins then hang straight on the
+  # buffer's branch, and the buffer goes, if that brings the lead nearer 20 ps.
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set short {}
+  set means {}
+  dict for {key pins} $macros {
+    lassign $key inst_name root_name
+    set first [[$block findInst $inst_name] findITerm [lindex $pins 0]]
+    set clock_name [ftm_clock_of [$block findNet $root_name]]
+    if {![dict exists $means $clock_name]} {
+      dict set means $clock_name [ftm_sram_mean $clock_name]
+    }
+    set lead [expr {[dict get $means $clock_name] - [ftm_arrival $first max]}]
+    if {$lead < 8} {
+      dict set short $key $lead
+    }
+  }
+  dict for {key lead} $short {
+    set pins [dict get $macros $key]
+    lassign $key inst_name root_name
+    set inst [$block findInst $inst_name]
+    set first [$inst findITerm [lindex $pins 0]]
+    set clock_name [ftm_clock_of [$block findNet $root_name]]
+    set buffer [dict get $drivers $key]
+    set branch [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach pin_name $pins {
+      set iterm [$inst findITerm $pin_name]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set straight [expr {[ftm_sram_mean $clock_name] - [ftm_arrival $first max]}]
+    if {abs($straight - 20) < abs($lead - 20)} {
+      puts [format "SRAM %s: %.1f ps ahead behind %s, %.1f ps hung straight on %s; buffer removed" \
+        $inst_name $lead [$buffer getName] $straight [$branch getName]]
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      dict set drivers $key ""
+    } else {
+      puts [format "SRAM %s: %.1f ps ahead behind %s, %.1f ps hung straight; buffer kept" \
+        $inst_name $lead [$buffer getName] $straight]
+      foreach pin_name $pins {
+        set iterm [$inst findITerm $pin_name]
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+  }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   dict for {key pins} $macros {
     lassign $key inst_name root_name
     set first [[$block findInst $inst_name] findITerm [lindex $pins 0]]
     set clock_name [ftm_clock_of [$block findNet $root_name]]
-    puts [format "SRAM %s %s: %.1f ps ahead of the %s mean at SS, behind %s on %s" $inst_name [join $pins ,] \
-      [expr {[dict get $means $clock_name] - [ftm_arrival $first max]}] $clock_name \
-      [[dict get $drivers $key] getName] [[[[dict get $drivers $key] findITerm A] getNet] getName]]
+    set driver [dict get $drivers $key]
+    if {$driver eq ""} {
+      set where "straight on [[$first getNet] getName]"
+    } else {
+      set where "behind [$driver getName] on [[[$driver findITerm A] getNet] getName]"
+    }
+    puts [format "SRAM %s %s: %.1f ps ahead of the %s mean at SS, %s" $inst_name [join $pins ,] \
+      [expr {[ftm_sram_mean $clock_name] - [ftm_arrival $first max]}] $clock_name $where]
   }
+}
+
+# Mean late arrival of a clock's register and latch pins, in ps
+proc ftm_sram_mean {clock_name} {
+  set arrivals {}
+  foreach sink [ftm_clock_sinks $clock_name] {
+    lappend arrivals [ftm_arrival $sink max]
+  }
+  return [ftm_mean $arrivals]
 }
 
 # Through-bus stage 2 clocked after stage 1
