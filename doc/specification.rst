@@ -862,7 +862,9 @@ the macro's 50 fF of clock pins off the branch: hung straight on a branch 40 um 
 RAM had slowed seven leaves of that gated tree to 220 ps of slew at SS. A macro that still leads by less
 than 8 ps after that search lacks the buffer's own delay, about 20 ps at SS, on a tree with no earlier
 branch: phy_clk's tree is two levels deep. Its pins then hang straight on the buffer's branch, and the
-buffer goes, where that brings the lead nearer 20 ps. An SRAM behind a clock gate can
+buffer goes, where that brings the lead nearer 20 ps; otherwise the buffer keeps the pins, and the eight
+branches nearest the target are each tried with the buffer on them and measured, and the nearest to 20 ps
+is kept. An SRAM behind a clock gate can
 only take a branch of the gated tree, so its lead follows that tree. ctl_clk's tree is padded at its root
 with four buffers to core_clk's mean. A band flop whose fab_clk leaf buffer stands more than 60 um away
 (across the band) moves to the nearest leaf that drives five or more band flops, if that leaf is less

@@ -495,6 +495,7 @@ proc ftm_hang_sram_clocks {} {
         $iterm disconnect
         $iterm connect $output
       }
+      ftm_sram_search $inst $pins $buffer $root_name $clock_name 8
     }
   }
   estimate_parasitics -placement
@@ -512,6 +513,61 @@ proc ftm_hang_sram_clocks {} {
     puts [format "SRAM %s %s: %.1f ps ahead of the %s mean at SS, %s" $inst_name [join $pins ,] \
       [expr {[ftm_sram_mean $clock_name] - [ftm_arrival $first max]}] $clock_name $where]
   }
+}
+
+# Branch search for one SRAM's buffer, each candidate measured
+# The passes judge a branch by its nearest load and the stub measured on the previous branch, which can
+# leave a macro a few ps ahead when the stub differs between branches. Here the candidates nearest the
+# target by that cost are each tried, with placement parasitics, and the one whose measured lead comes
+# nearest 20 ps is kept.
+proc ftm_sram_search {inst pins buffer root_name clock_name count} {
+  set block [ord::get_db_block]
+  set first [$inst findITerm [lindex $pins 0]]
+  set input [$buffer findITerm A]
+  set pin_box [$first getBBox]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set mean [ftm_sram_mean $clock_name]
+  set stub [expr {[ftm_arrival $first max] - [ftm_arrival $input max]}]
+  set target [expr {$mean - 20 - $stub}]
+  set ranked {}
+  foreach load [ftm_tree_loads [ftm_tree_nets [$block findNet $root_name]]] {
+    lassign $load net load_inst arrival
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]
+        || [string match clock_tap_* [[$driver getInst] getName]] || [[$load_inst getMaster] isBlock]
+        || [string match sram_clock_* [[$driver getInst] getName]] || [string match sram_clock_* [$load_inst getName]]} {
+      continue
+    }
+    set distance [ftm_distance $load_inst $pin_box]
+    lappend ranked [list [expr {abs($arrival + 0.1 * $distance - $target) + 0.2 * $distance}] $net]
+  }
+  set candidates [list [$input getNet]]
+  foreach entry [lsort -real -index 0 $ranked] {
+    set net [lindex $entry 1]
+    if {[lsearch -exact $candidates $net] < 0} {
+      lappend candidates $net
+    }
+    if {[llength $candidates] > $count} {
+      break
+    }
+  }
+  set best ""
+  foreach net $candidates {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set lead [expr {[ftm_sram_mean $clock_name] - [ftm_arrival $first max]}]
+    if {$best eq "" || abs($lead - 20) < abs([lindex $best 0] - 20)} {
+      set best [list $lead $net]
+    }
+  }
+  lassign $best lead net
+  $input disconnect
+  $input connect $net
+  puts [format "SRAM %s: %d branches tried, %.1f ps ahead behind %s on %s" [$inst getName] \
+    [llength $candidates] $lead [$buffer getName] [$net getName]]
 }
 
 # Mean late arrival of a clock's register and latch pins, in ps
