@@ -78,6 +78,8 @@ export HOLD_SLACK_MARGIN = 10
 # The route stage drops HOLD_SLACK_MARGIN, and the routed-database ECO (flow/eco.sh) repairs to the
 # same margin
 export FTM_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
+# The routed-database ECO's hold target in ps, for the difference between its extraction and sign-off's
+export FTM_ECO_HOLD_MARGIN = 4
 
 # Fill
 # The band's hard blockages go before filler placement, so that its rows get fillers and their wells taps

@@ -446,7 +446,8 @@ proc ftm_hang_sram_clocks {} {
   # A macro that still leads by less than 8 ps (routing moved such a lead by up to 2 ps) lacks the
   # buffer's own delay, about 20 ps at SS, on a tree with no earlier branch to take: phy_clk's two
   # levels, or a first-path RAM whose best branch came late. Its pins then hang straight on the
-  # buffer's branch, and the buffer goes, if that brings the lead nearer 20 ps.
+  # buffer's branch, and the buffer goes, if that brings the lead to 8 ps or more and nearer 20 ps;
+  # otherwise the buffer stays and the branches near the target are each tried (ftm_sram_search).
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set short {}
@@ -480,7 +481,7 @@ proc ftm_hang_sram_clocks {} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set straight [expr {[ftm_sram_mean $clock_name] - [ftm_arrival $first max]}]
-    if {abs($straight - 20) < abs($lead - 20)} {
+    if {$straight >= 8 && abs($straight - 20) < abs($lead - 20)} {
       puts [format "SRAM %s: %.1f ps ahead behind %s, %.1f ps hung straight on %s; buffer removed" \
         $inst_name $lead [$buffer getName] $straight [$branch getName]]
       [$buffer findITerm A] disconnect
@@ -568,6 +569,7 @@ proc ftm_sram_search {inst pins buffer root_name clock_name count} {
   $input connect $net
   puts [format "SRAM %s: %d branches tried, %.1f ps ahead behind %s on %s" [$inst getName] \
     [llength $candidates] $lead [$buffer getName] [$net getName]]
+  return $lead
 }
 
 # Mean late arrival of a clock's register and latch pins, in ps

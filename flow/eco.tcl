@@ -4,7 +4,11 @@
 # is. Cells on a path short of setup go one flavour faster (RVT to LVT to SLVT) in each round; cells on
 # a path short of hold go one flavour slower (SLVT to LVT to RVT) where the setup slack through them
 # stays above a margin; on a multiplier this is the remedy that the hold rule leaves, since no delay cell
-# goes on its nets. Band cells are held (do-not-touch) and are left.
+# goes on its nets. Band cells are held (do-not-touch) against new cells and moves; a swap adds neither,
+# so a band cell may go one flavour slower for hold, and never faster. Hold is repaired to a margin of
+# FTM_ECO_HOLD_MARGIN ps in this view, since the sign-off command extracts the wires on its own: on the
+# fourth closure run, five through-bus inputs that this view left met missed hold by up to 1.0 ps at
+# FF in sign-off, and one band chain link left at -3.7 ps here read -3.9 ps there.
 #
 # A repair with new or moved cells was tried first. Its detailed route, in one session with the extracted
 # parasitics, reached 49 GB; in the global router's incremental mode the resizer stopped on guides short
@@ -24,8 +28,16 @@ proc ftm_eco_extract {name} {
   read_spef $spef
 }
 
-proc ftm_eco_paths {kind} {
-  return [find_timing_paths -path_delay $kind -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+proc ftm_eco_paths {kind {limit 0}} {
+  return [find_timing_paths -path_delay $kind -slack_max $limit -group_path_count 100000 -endpoint_path_count 1]
+}
+
+# Band: the rows below the band's top edge
+set ::ftm_band_top [expr {[[[ord::get_db_block] getCoreArea] yMin] \
+  + round($::env(FTM_BAND_HEIGHT) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+proc ftm_in_band {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2 < $::ftm_band_top}]
 }
 
 proc ftm_eco_report {label} {
@@ -44,7 +56,10 @@ proc ftm_eco_report {label} {
 
 # The next flavour of a cell, faster (+1) or slower (-1), or "" where there is none
 proc ftm_flavour {inst step} {
-  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
+    return ""
+  }
+  if {[$inst isDoNotTouch] && ($step > 0 || ![ftm_in_band $inst])} {
     return ""
   }
   # clock tree cells stay as built
@@ -132,9 +147,14 @@ for {set round 0} {$round < 4 && $setup_count} {incr round} {
   }
 }
 
-for {set round 0} {$round < 3 && $hold_count} {incr round} {
+set hold_margin $::env(FTM_ECO_HOLD_MARGIN)
+for {set round 0} {$round < 3} {incr round} {
+  set paths [ftm_eco_paths min $hold_margin]
+  if {[llength $paths] == 0} {
+    break
+  }
   set cells {}
-  foreach path [ftm_eco_paths min] {
+  foreach path $paths {
     foreach inst [ftm_path_cells $path] {
       if {[lsearch -exact $cells $inst] < 0} {
         lappend cells $inst
@@ -156,6 +176,7 @@ for {set round 0} {$round < 3 && $hold_count} {incr round} {
     }
   }
   incr swaps $swapped
+  puts "ECO hold round $round: [llength $paths] endpoints under the $hold_margin ps margin before it"
   lassign [ftm_eco_report "hold round $round, $swapped cells slower"] setup_count setup_worst hold_count hold_worst
   if {!$swapped} {
     break

@@ -1,3 +1,9 @@
+# Slew and capacitance repair at global route keeps 10% under the limits: on the fourth closure run the
+# sign-off command's own extraction read four pins over the 320 ps slew limit at SS (up to 338.8 ps,
+# u_session/_12544_ into _12545_, and scan_in_1_near/A at 320.8) that this stage's repair had left under it.
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
+
 # Timing repair: setup first, then hold with the IFFT multipliers and the through-bus band held
 # Hold delay belongs near the receiving pins. Every net that touches a multiplier cell or a cell in
 # the band is marked dont_touch for the hold pass, so hold misses there stay visible.

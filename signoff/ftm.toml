@@ -71,10 +71,10 @@ reason = "bits [39:32] and [51:49] of a descriptor are defined as 0"
 # below also names, and the first entry that matches takes a crossing.
 [[crossing]]
 scheme = "other"
-from = ["u_fab_pipe.rsp_stage[203]", "u_mac_if.freed_gray[1]", "u_rst_fab_fab.delay[1]"]
+from = ["u_fab_pipe.rsp_stage", "u_mac_if.freed_gray[1]", "u_rst_fab_fab.delay[1]"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the last flops of chains 21 to 23 drive scan_out, whose data means something only while scan_en is 1, in shift, where every clock runs at 100 MHz and the port is timed with the chains; the func constraints time scan_out against core_clk only so that the port has a bound"
+reason = "the last flops of chains 21 to 23 drive scan_out (chain 22 ends on a band flop of rsp_stage, which the band chain order after the tree chooses), whose data means something only while scan_en is 1, in shift, where every clock runs at 100 MHz and the port is timed with the chains; the func constraints time scan_out against core_clk only so that the port has a bound"
 
 [[crossing]]
 scheme = "synchroniser"
