@@ -83,6 +83,15 @@ proc ftm_flavour {inst step} {
   return $master
 }
 
+# odb refuses a new master for a dont_touch cell (ODB-0368): the mark is lifted for the swap only
+proc ftm_swap {inst master} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set done [$inst swapMaster $master]
+  $inst setDoNotTouch $held
+  return $done
+}
+
 # Cells on a path's data part, launching register included
 proc ftm_path_cells {path} {
   set cells {}
@@ -168,9 +177,9 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set old [$inst getMaster]
-    $inst swapMaster $master
+    ftm_swap $inst $master
     if {[ftm_setup_through $inst] < $::ftm_setup_keep} {
-      $inst swapMaster $old
+      ftm_swap $inst $old
     } else {
       incr swapped
     }

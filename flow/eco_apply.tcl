@@ -12,9 +12,13 @@ while {[gets $list line] >= 0} {
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "ECO: cannot swap $name to $master_name"
   }
+  # a band cell is dont_touch, and odb refuses it a new master until the mark is lifted (ODB-0368)
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   if {![$inst swapMaster $master]} {
     error "ECO: swap of $name to $master_name refused"
   }
+  $inst setDoNotTouch $held
   incr count
 }
 close $list
