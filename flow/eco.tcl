@@ -192,6 +192,77 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# Slew: the driver of a net with a pin over 95% of the 320 ps limit goes one flavour faster, where hold
+# through it stays above the hold margin. The global-route repair judges slew on its own estimate: on the fourth closure
+# run the sign-off command read four pins over the limit at SS (up to 338.8 ps, RVT drivers of 30 um
+# nets), which this view had not repaired.
+proc ftm_hold_through {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF"} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc ftm_slew_drivers {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {[llength $line] < 5 || [lindex $line end] ne "(VIOLATED)"} {
+      continue
+    }
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "" || [$pin is_top_level_port]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [lsearch -exact $drivers [$iterm getInst]] < 0} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+set_max_transition [expr {0.95 * 320}] [current_design]
+for {set round 0} {$round < 2} {incr round} {
+  set drivers [ftm_slew_drivers]
+  set swapped 0
+  foreach inst $drivers {
+    set master [ftm_flavour $inst 1]
+    if {$master eq ""} {
+      continue
+    }
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    if {[ftm_hold_through $inst] < $hold_margin} {
+      $inst swapMaster $old
+    } else {
+      incr swapped
+    }
+  }
+  incr swaps $swapped
+  puts "ECO slew round $round: [llength $drivers] drivers of nets over 304 ps, $swapped cells faster"
+  if {!$swapped} {
+    break
+  }
+}
+puts "ECO slew: [llength [ftm_slew_drivers]] drivers of nets over 304 ps left"
+ftm_eco_report "after the slew rounds"
+
 # The swaps go to a list that eco_apply.tcl applies to the router's database in a session of its own:
 # extract_parasitics drops the router's patches from the database in memory, and a database written
 # after it lost 15 M2 shapes against its GDS (the sign-off command's lvs, gds/wires).
