@@ -878,8 +878,12 @@ FF, latest first, so that no link inside the band launches before it captures; b
 buffer.
 
 After detailed routing, a threshold-swap ECO (``flow/eco.tcl``) reads slack on the extracted wires and
-moves cells on setup-short paths one flavour faster and cells on hold-short paths one flavour slower,
-where 5 ps of setup stays. The flavours share outline and pins, so no wire changes.
+moves cells on setup-short paths one flavour faster and cells on paths with less than 4 ps of hold one
+flavour slower, where 5 ps of setup stays. The 4 ps cover the difference between its extraction and the
+sign-off command's. A band cell takes no new cell and no move, but may go one flavour slower for hold,
+never faster. Last, the driver of a net with a pin over 95% of the 320 ps slew limit goes one flavour
+faster where the hold margin stays. The flavours share outline and pins, so no wire changes. Slew and
+capacitance repair at global route keeps 10% under the limits for the same reason.
 
 
 Budgets
