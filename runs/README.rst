@@ -70,3 +70,21 @@ before repair where no clock tree was built. Each run has its record beside this
      - 0 at global route; 0 router violations after eight passes
      - no judged marker (76,179 in stock classes); LVS passes
      - 131,131 logic cells, 17,785 um2, 4,731 hold buffers (1.94%), 56.0% utilization, die 273.0 x 170.6 um
+   * - closure-run-3
+     - 7660eae, 4ab23a3 (pending list of d72322b)
+     - GDS; the sign-off stopped with the machine after 39 minutes, build folder lost
+     - setup met by the ECO (-9.3 before, 24 swaps), flow view
+     - not judged
+     - flow view (scan_en free) -7.1 on 30 endpoints after the ECO
+     - 0 at global route; 0 router violations after six passes
+     - not judged (lvs passed before the stop)
+     - 3,848 hold buffers (1.58%), 55.9% utilization, die 273.0 x 170.6 um
+   * - closure-run-4
+     - 7660eae, 3b5345b (placement at d72322b)
+     - GDS, the full sign-off, the own checks and the hand-off views
+     - func +0.3 at SS; met at TT and FF and in shift
+     - 0
+     - func -1.0 at FF (5 through-bus inputs), shift -3.9 at FF (1 band chain link)
+     - 0 at global route; 0 router violations after six passes
+     - no judged marker (76,491 in stock classes); LVS passes
+     - 116,996 logic cells, 17,737 um2, 3,683 hold buffers (1.52%), 55.9% utilization, die 273.0 x 170.6 um
