@@ -160,8 +160,8 @@ Own scripts on the final database
    * - hand-off views and read-backs
      - every view written and read back; every read-back fails on its broken copy
 
-Fixes taken into the next run (commits e0f7342 and dc575c6)
------------------------------------------------------------
+Fixes taken into the next run (commits e0f7342, dc575c6 and 8fbfb42)
+---------------------------------------------------------------------
 
 - The scan_out crossing entry names ``u_fab_pipe.rsp_stage`` as a register.
 - The routed-database ECO repairs hold to 4 ps in its own view (``FTM_ECO_HOLD_MARGIN``), and may swap a
@@ -171,3 +171,31 @@ Fixes taken into the next run (commits e0f7342 and dc575c6)
 - Repair at global route keeps 10% under the slew and capacitance limits.
 - An SRAM whose pins hung straight still lead by less than 8 ps keeps its buffer and gets the measured
   branch search.
+- The ECO ends with a slew round: the driver of a net with a pin over 95% of the 320 ps limit goes one
+  flavour faster where the hold margin stays. On this run's routed database it took 6 RVT drivers
+  faster, and none was left over 304 ps in its view.
+
+Trial of the fixes on this run's database
+-----------------------------------------
+
+The ECO of commit 8fbfb42 ran on this run's router database in a scratch folder (6 threads): 47 cells
+faster for setup, 449 slower for hold, 6 faster for slew, 502 swaps in all::
+
+   ECO hold round 0: 194 endpoints under the 4 ps margin before it
+   ECO hold round 0, 344 cells slower: setup 0 endpoints, worst 0.0 ps; hold 1 endpoints, worst -0.4 ps
+   ECO hold round 1, 105 cells slower: setup 0 endpoints, worst 0.0 ps; hold 1 endpoints, worst -0.4 ps
+   ECO slew round 0: 5 drivers of nets over 304 ps, 5 cells faster
+   ECO slew round 1: 1 drivers of nets over 304 ps, 1 cells faster
+   ECO slew: 0 drivers of nets over 304 ps left
+
+Its swaps were applied to a copy of the final database, with no new fill, GDS or routing, and the sign-off
+command judged that copy with the scan_out entry of commit e0f7342 (``--only crossings``, then
+``--only slack,electrical``)::
+
+   PASS  crossings    8 of 8 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   figures: period_ns=0.88889 setup_slack_ns=0.000335 hold_slack_ns=0.000873
+
+That copy is no result of the flow: its GDS was not written again, and drc, lvs and the other checks did
+not judge it.
