@@ -21,33 +21,35 @@ Not signed off, and not released. The RTL is frozen at commit 7660eae: the froze
 change, justified by the first full pass's setup miss, that takes the software request into core_clk
 before it steers the session record.
 
-Figures come from the second closure run (runs/closure-run-2.rst): RTL of 7660eae, rebuilt from an empty
-build folder, the tree and global route on commit b42342d, the ECO and final stages on d70a926, sign-off
-by `signoff run signoff/ftm.toml --record -j 10` at commit d70a926. That run ended `SIGNOFF FAIL` with 25 checks passing (routing, drc, lvs, ir, crossings, sdc, constrained and exceptions among them); slack failed, clocks and electrical are open. Setup
-now passes; hold in the band, one slew pin and the own core_clk skew and SRAM lead miss. Each miss
-stands in `signoff/pending` with its figure and cause.
+Figures come from the fourth closure run (`runs/closure-run-4.rst`): a fresh clone with an empty build
+folder, `make place` at commit d72322b and `make signoff` at commit 3b5345b (the two differ only in the
+tree stage). Its sign-off ended `SIGNOFF FAIL` with 25 checks passing; crossings, slack and electrical
+failed, by 1.0 and 3.9 ps of hold at FF in the band, four slew pins at up to 338.8 ps at SS, and a scan_out
+crossing entry that named the wrong band flop. Every own check passed. The fixes are in the commits after
+3b5345b; on a copy of that run's database with the new ECO's swaps, the sign-off command's crossings,
+slack and electrical passed (the record says what that copy is and is not).
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
-| Setup at SS, TT and FF, both modes | met in func and shift at every corner (the ECO swapped 12 cells for -0.7 ps) | signoff slack |
-| Hold at SS, TT and FF, both modes | func: -44.5 ps at FF, -21.0 at SS, on up to 93 through-bus inputs; shift: -53.9 ps at FF, -35.5 at SS, on up to 146 band chain links | signoff slack |
-| Hold buffers under 10% of cell area | 4,731 buffers, 1.94% of logic-cell area | tools/check_cells.py |
-| Skew 80 ps per domain, SRAM pins included | core_clk 99.2 ps at SS, 72.9 at FF; ctl, phy, mac, fab 28.2, 28.9, 44.2, 77.8 at SS | tools/check_clock.py |
-| core_clk against ctl_clk, 80 ps | ctl_clk +6.9 ps at SS, -7.0 at FF | tools/check_clock.py |
-| Insertion delay 350 ps | core_clk 324.5 ps at SS; others 109 to 271 | tools/check_clock.py |
-| SRAM clock pins 0 to 40 ps ahead at SS | core_clk SRAMs -37.7 (IFFT stage 3's RAM, behind its clock gate) to +21.3 ps, the record RAMs -0.0 and +1.9; phy +17.5, mac +31.5 | tools/check_clock.py |
-| Through-bus port registers within 50 ps of their mean | 42.1 ps at SS, 22.2 at FF | tools/check_clock.py |
-| SLVT at most 28% of cells | 27.43% of logic cells | tools/check_cells.py |
-| Static IR drop 3% per rail, 4 mW per SRAM | VDD 2.24% (15.7 mV), VSS 1.40% (9.8 mV), at 148 mW | signoff ir, power |
-| DRC, LVS | no judged DRC marker (76,179 in 18 rule classes that stock blocks also break); LVS clean | signoff drc, lvs |
-| Routing | 0 router violations after eight passes, 772,105 um of wire; the sign-off routing check passes | signoff routing |
-| Slew, capacitance | one pin over, `scan_in_19_buffer/A` at 0.3315 ns at SS (limit 0.32); the `scan_mode` net passes; clock slew up to 161.8 ps at TT on 92 band flop clock pins (limit 60) | signoff electrical, clocks |
+| Setup at SS, TT and FF, both modes | met; func +0.3 ps at SS (the ECO swapped 47 cells faster for -25.9 ps after routing) | signoff slack |
+| Hold at SS, TT and FF, both modes | func -1.0 ps at FF on 5 through-bus inputs (11 endpoints, -4.8 ps in all); shift -3.9 ps at FF on one band chain link (11 endpoints, -9.1 ps in all); met at SS and TT | signoff slack |
+| Hold buffers under 10% of cell area | 3,683 buffers, 1.52% of logic-cell area | tools/check_cells.py |
+| Skew 80 ps per domain, SRAM pins included | core_clk 69.2 ps at SS, 53.2 at FF; ctl, phy, mac, fab 49.1, 28.7, 33.0, 60.0 at SS | tools/check_clock.py |
+| core_clk against ctl_clk, 80 ps | ctl_clk +13.4 ps at SS, -3.0 at FF | tools/check_clock.py |
+| Insertion delay 350 ps | core_clk 293.4 ps at SS; others 113 to 294 | tools/check_clock.py |
+| SRAM clock pins 0 to 40 ps ahead at SS | core_clk +5.2 (`u_firstpath/g_ram[0]`) to +22.3 ps; phy +14.9; mac +27.6 | tools/check_clock.py |
+| Through-bus port registers within 50 ps of their mean | 31.6 ps at SS, 17.9 at FF (sign-off: 28.9 ps) | tools/check_clock.py, signoff clocks |
+| SLVT at most 28% of cells | 27.66% of logic cells | tools/check_cells.py |
+| Static IR drop 3% per rail, 4 mW per SRAM | VDD 2.24% (15.7 mV), VSS 1.40% (9.8 mV), at 147.6 mW | signoff ir, power |
+| DRC, LVS | no judged DRC marker (76,491 in rule classes that stock blocks also break); LVS passes | signoff drc, lvs |
+| Routing | 0 router violations after six passes, 771,910 um of wire; the sign-off routing check passes | signoff routing |
+| Slew, capacitance, clock slew | 4 pins over the 320 ps slew limit at SS (worst `u_session/_12545_/B`, 338.8 ps); capacitance passes; clock slew 52.1 ps at TT (limit 60) | signoff electrical, clocks |
 | 24 scan chains within 5% | 24 chains of 662 to 663 flops, spread 0.15%, 4 lockup latches | tools/check_scan_chains.py |
 | Scan shift through every chain | 24 chains pass on the routed netlist; the copy with one chain cut fails | tools/scan_sim.py |
 | No control output unknown after reset | 9 control outputs known after reset on the routed netlist, `mac_rpt_last` among them | tools/reset_sim.py |
 | Last tone out of ingress to last report word, 1,300 cycles | 755 (an upper bound, measured at the ports) | signoff bench |
 | One received frame at the PHY's maximum rate, 2,100 cycles | 2,057 | signoff bench, `workload` |
-| Outline, die area at most 46,600 um2 | 273.024 x 170.64 um, 46,588.8 um2; 56.0% of the core used | config, tools/check_cells.py |
+| Outline, die area at most 46,600 um2 | 273.024 x 170.64 um, 46,588.8 um2; 55.9% of the core used | config, tools/check_cells.py |
 | Mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff mutants |
 | Coverage, 90% of lines and branches | 97.9% of lines, 96.4% of branches | signoff coverage |
 
@@ -72,8 +74,9 @@ constraint checks. It closes with `ci: N passed, N failed`.
 
 `make signoff` rebuilds the layout to GDS, runs `signoff run signoff/ftm.toml` in both modes at SS, TT
 and FF, then the own scripts of `doc/signoff.rst` with their bad-input tests, and builds the hand-off
-views into `build/handoff/` (`make handoff`). In the second closure run the stages to GDS took about 4 h
-40 min (detailed routing 2 h 31 min at 10 threads, 43.2 GB at its peak) and the sign-off about 40 min.
+views into `build/handoff/` (`make handoff`). In the fourth closure run the tree stage to GDS took 1 h 34 min
+(detailed routing 57 min at 10 threads, 43.0 GB at its peak), the sign-off 26 min at 14 jobs, and the own
+checks and hand-off views about 35 min.
 
 ## Closed and open
 
@@ -85,28 +88,23 @@ Closed:
   and routed netlists; mutants 29 of 30 and 20 of 20, the last survivor (the weight RAM enable stuck
   high) answered by a k-induction proof in `tests/cases/proofs`; coverage 97.9% and 96.4%.
 - Constraints by mode, with a reason above every exception and the proofs of those inside one clock in
-  `doc/signoff.rst`; sdc passes.
-- The power grid with narrow via stacks; routing to zero violations in both closure runs.
-- Setup in both modes at every corner, through the threshold-swap ECO on the routed database
-  (`flow/eco.sh`, `flow/eco.tcl`, `flow/eco_apply.tcl`), which changes no wire.
-- The `scan_mode` net's slew, and the record SRAM's clock (from 84 ps late to on the register mean).
-- core_clk insertion (324.5 ps at SS), and skew at FF (72.9 ps).
+  `doc/signoff.rst`; sdc, constrained and exceptions pass.
+- The power grid with narrow via stacks; IR drop, DRC, LVS and routing pass.
+- Setup in both modes at every corner, through the threshold-swap ECO on the routed database.
+- Every own clock target at SS and FF: skew, insertion, core_clk against ctl_clk, the SRAM lead (the
+  phy_clk RAM and two first-path RAMs by the tree stage's straight hang and measured branch search) and
+  the fab port registers; clock slew and port skew in sign-off.
 - 24 scan chains, and the shift and reset simulations of the routed netlist.
-- Hand-off views of the first closure run with their read-backs and broken-copy tests (`make handoff`),
-  and the hold report by mode and corner (`make hold-report`, runs/hold-report.rst). Neither was
-  rebuilt on the second closure run.
-- CI: a dry run of `.ci/run` in a fresh clone at commit a6fa8aa with an empty HOME ended
-  `ci: 9 passed, 0 failed`. It was not run again; the later commits change the flow after placement,
-  the ECO, the sign-off configuration's crossing entries and the documents.
+- Hand-off views of the fourth closure run with their read-backs and broken-copy tests (`make handoff`),
+  and the hold report by mode and corner (`runs/hold-report.rst`).
+- CI: its steps, run one by one at commit 3b5345b (the placement from the fourth run's clone), passed:
+  model tests, committed cases, proofs, bench, mutants, placement, `signoff run --early`, and the
+  floorplan and constraint checks. `.ci/run` itself was last run whole at commit a6fa8aa.
 
-Open (each with its figure in `signoff/pending`):
-- Hold in the band: func -44.5 ps at FF on through-bus inputs and shift -53.9 ps at FF on band chain
-  links, both worse than in the first closure run (-4.9 and -15.1). The tree stage's stray-flop pass
-  moved 112 band flops to other fab_clk leaves, where only the few strays across the band should move,
-  and the band's chains were stitched before the tree. The band takes no hold buffer.
-- Slew of 0.3315 ns (limit 0.32) on one scan port buffer's input, and clock slew up to 161.8 ps at TT on
-  92 band flop clock pins, from the same stray-flop moves.
-- core_clk skew at SS (99.2 ps) and SRAM lead (-37.7 ps): the IFFT stage 3 gated tree and its RAM.
-  Three attempts in all (SRAM taps, leaf moves in an ECO, hang by arrival from the clock pin) have
-  moved the record RAM onto the mean but not this gated tree.
+Open:
+- Hold in the band at FF (func -1.0 ps, shift -3.9 ps), the four slew pins and the scan_out crossing
+  entry of the fourth closure run. Their fixes (a 4 ps hold margin in the ECO with band cells allowed one
+  flavour slower, a slew round in the ECO, 10% margins in the global-route repair, the crossing entry by
+  register) passed the sign-off command's slack, electrical and crossings checks on a copy of that run's
+  database, but have not run through the flow to a full sign-off.
 - Release 1.0 has not been made: `make signoff` has not passed from a clean checkout.
