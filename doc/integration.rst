@@ -178,7 +178,8 @@ south edge to the flop columns at both ends of the band, and every through-bus f
 taps of the core_clk register tree, with their test enable on ``scan_en``. Both clock pins of each IFFT
 register file hang on one net.
 
-The closure run's trees, from the routed parasitics:
+The fourth closure run's trees, from the routed parasitics (skew and latest arrival by
+``tools/check_clock.py``, the means by the sign-off command):
 
 .. list-table::
    :header-rows: 1
@@ -188,25 +189,25 @@ The closure run's trees, from the routed parasitics:
      - Latest arrival at SS, ps
      - Mean arrival at the port registers, SS / TT / FF, ps
    * - core_clk
-     - 122.2 (one SRAM pin 84 ps late; the target is not met)
-     - 336.6
-     - 232.7 / 178.0 / 150.0
+     - 69.2
+     - 293.4
+     - 231.8 / 178.1 / 151.1
    * - ctl_clk
-     - 24.5
-     - 272.3
-     - 246.7 / 180.7 / 144.2
+     - 49.1
+     - 294.4
+     - 247.9 / 182.2 / 146.0
    * - phy_clk
-     - 28.2
-     - 105.8
-     - 88.5 / 66.0 / 54.8
+     - 28.7
+     - 112.8
+     - 91.7 / 69.2 / 57.9
    * - mac_clk
-     - 49.6
-     - 147.7
-     - 117.5 / 90.7 / 77.2
+     - 33.0
+     - 122.6
+     - 108.5 / 83.0 / 70.3
    * - fab_clk
-     - 72.7
-     - 212.2
-     - 163.2 / 129.1 / 111.8
+     - 60.0
+     - 208.2
+     - 166.7 / 132.1 / 114.4
 
 What the SoC takes from the trees is the mean arrival of each clock at the block's port registers, at
 each corner (the last column). The port budgets count from that arrival, and the Liberty models carry it
@@ -411,7 +412,7 @@ path from the SoC's supply to the block's cells, because the drops of the SoC's 
 own grid add. The block's own drop is computed with every M9 pin held at the supply, at the power of the
 bench's workload, with 4 mW added for each of the 13 SRAMs (52 mW in all) as the specification assumes.
 We give the block 2.5% of the 3% (17.5 mV) and leave the SoC 0.5% (3.5 mV) from its supply to the block's
-M9 pins, straps included. In the closure run the block's own drop is 2.24% on VDD (15.7 mV, at the
+M9 pins, straps included. In the fourth closure run the block's own drop is 2.24% on VDD (15.7 mV, at the
 reports RAM) and 1.40% on VSS. Each of the three instances needs the same share at its own pins.
 
 Power grid
