@@ -83,6 +83,23 @@ proc ftm_flavour {inst step} {
   return $master
 }
 
+# Worst hold slack at a cell's own data inputs. A register's slower flavour has a longer hold time: on
+# the release run, stage-1 through-bus flops went to RVT for their chain links, and their inputs from
+# fab_req_in then missed hold by 1.8 ps at FF in sign-off, although the AND2 before them went slower too.
+proc ftm_hold_at {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF"} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
 # odb refuses a new master for a dont_touch cell (ODB-0368): the mark is lifted for the swap only
 proc ftm_swap {inst master} {
   set held [$inst isDoNotTouch]
@@ -177,8 +194,10 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set old [$inst getMaster]
+    set hold_before [ftm_hold_at $inst]
     ftm_swap $inst $master
-    if {[ftm_setup_through $inst] < $::ftm_setup_keep} {
+    set hold_after [ftm_hold_at $inst]
+    if {[ftm_setup_through $inst] < $::ftm_setup_keep || ($hold_after < $hold_margin && $hold_after < $hold_before)} {
       ftm_swap $inst $old
     } else {
       incr swapped
