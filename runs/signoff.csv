@@ -1,16 +1,16 @@
 name,figure,value
 ftm,bench_frame_cycles,2057
 ftm,bench_report_latency_cycles,755
-ftm,cell_area_um2,17737.4
+ftm,cell_area_um2,17735.9
 ftm,core_area_um2,45635.2
 ftm,die_area_um2,46588.8
 ftm,excepted_endpoints,32660
 ftm,exceptions,30
-ftm,hold_slack_ns,-0.003949
+ftm,hold_slack_ns,-0.001774
 ftm,max_delays_ns,7.7565
 ftm,period_ns,0.888889
-ftm,power_mw,147.604
-ftm,setup_slack_ns,0.000335
+ftm,power_mw,147.541
+ftm,setup_slack_ns,0.003552
 ftm,synth_cells,127045
 ftm,timed_endpoints,67012
-ftm,wire_length_um,771910
+ftm,wire_length_um,771839

@@ -21,32 +21,31 @@ Not signed off, and not released. The RTL is frozen at commit 7660eae: the froze
 change, justified by the first full pass's setup miss, that takes the software request into core_clk
 before it steers the session record.
 
-Figures come from the fourth closure run (`runs/closure-run-4.rst`): a fresh clone with an empty build
-folder, `make place` at commit d72322b and `make signoff` at commit 3b5345b (the two differ only in the
-tree stage). Its sign-off ended `SIGNOFF FAIL` with 25 checks passing; crossings, slack and electrical
-failed, by 1.0 and 3.9 ps of hold at FF in the band, four slew pins at up to 338.8 ps at SS, and a scan_out
-crossing entry that named the wrong band flop. Every own check passed. The fixes are in the commits after
-3b5345b; on a copy of that run's database with the new ECO's swaps, the sign-off command's crossings,
-slack and electrical passed (the record says what that copy is and is not).
+Figures come from the fifth closure run (`runs/closure-run-5.rst`): `make signoff` in a fresh clone of
+commit dc575c6 with an empty build folder, with commit 8fbfb42 (files that only the routed-database ECO
+reads) pulled in during the tree stage. Its sign-off ended `SIGNOFF FAIL` with 27 checks passing; slack
+failed alone, by 1.6 to 1.8 ps of hold at FF on five through-bus inputs, after the ECO had taken their
+capture flops to RVT, whose hold time is longer. Commit 23f4159 stops the ECO from doing that. Every own
+check that ran passed.
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
-| Setup at SS, TT and FF, both modes | met; func +0.3 ps at SS (the ECO swapped 47 cells faster for -25.9 ps after routing) | signoff slack |
-| Hold at SS, TT and FF, both modes | func -1.0 ps at FF on 5 through-bus inputs (11 endpoints, -4.8 ps in all); shift -3.9 ps at FF on one band chain link (11 endpoints, -9.1 ps in all); met at SS and TT | signoff slack |
-| Hold buffers under 10% of cell area | 3,683 buffers, 1.52% of logic-cell area | tools/check_cells.py |
-| Skew 80 ps per domain, SRAM pins included | core_clk 69.2 ps at SS, 53.2 at FF; ctl, phy, mac, fab 49.1, 28.7, 33.0, 60.0 at SS | tools/check_clock.py |
-| core_clk against ctl_clk, 80 ps | ctl_clk +13.4 ps at SS, -3.0 at FF | tools/check_clock.py |
-| Insertion delay 350 ps | core_clk 293.4 ps at SS; others 113 to 294 | tools/check_clock.py |
-| SRAM clock pins 0 to 40 ps ahead at SS | core_clk +5.2 (`u_firstpath/g_ram[0]`) to +22.3 ps; phy +14.9; mac +27.6 | tools/check_clock.py |
-| Through-bus port registers within 50 ps of their mean | 31.6 ps at SS, 17.9 at FF (sign-off: 28.9 ps) | tools/check_clock.py, signoff clocks |
-| SLVT at most 28% of cells | 27.66% of logic cells | tools/check_cells.py |
-| Static IR drop 3% per rail, 4 mW per SRAM | VDD 2.24% (15.7 mV), VSS 1.40% (9.8 mV), at 147.6 mW | signoff ir, power |
-| DRC, LVS | no judged DRC marker (76,491 in rule classes that stock blocks also break); LVS passes | signoff drc, lvs |
-| Routing | 0 router violations after six passes, 771,910 um of wire; the sign-off routing check passes | signoff routing |
-| Slew, capacitance, clock slew | 4 pins over the 320 ps slew limit at SS (worst `u_session/_12545_/B`, 338.8 ps); capacitance passes; clock slew 52.1 ps at TT (limit 60) | signoff electrical, clocks |
+| Setup at SS, TT and FF, both modes | met; func +3.6 ps at SS (the ECO swapped 12 cells faster for -6.2 ps after routing) | signoff slack |
+| Hold at SS, TT and FF, both modes | -1.8 ps at FF on 5 through-bus inputs (24 endpoints, -21.1 ps in all, in func and in shift); met at SS and TT | signoff slack |
+| Hold buffers under 10% of cell area | 3,624 buffers, 1.49% of logic-cell area | tools/check_cells.py |
+| Skew 80 ps per domain, SRAM pins included | core_clk 65.0 ps at SS, 49.1 at FF; ctl, phy, mac, fab 27.8, 28.2, 31.8, 59.4 at SS | tools/check_clock.py |
+| core_clk against ctl_clk, 80 ps | ctl_clk +5.1 ps at SS, -7.7 at FF | tools/check_clock.py |
+| Insertion delay 350 ps | core_clk 289.7 ps at SS; others 111 to 267 | tools/check_clock.py |
+| SRAM clock pins 0 to 40 ps ahead at SS | core_clk +4.2 (`u_firstpath/g_ram[2]`) to +22.7 ps; phy +16.2; mac +27.1 | tools/check_clock.py |
+| Through-bus port registers within 50 ps of their mean | 31.9 ps at SS, 18.0 at FF (sign-off: 29.2 ps) | tools/check_clock.py, signoff clocks |
+| SLVT at most 28% of cells | 27.56% of logic cells | tools/check_cells.py |
+| Static IR drop 3% per rail, 4 mW per SRAM | VDD 2.24% (15.7 mV), VSS 1.40% (9.8 mV), at 147.5 mW | signoff ir, power |
+| DRC, LVS | no judged DRC marker (76,633 in rule classes that stock blocks also break); LVS passes | signoff drc, lvs |
+| Routing | 0 router violations, 771,839 um of wire; the sign-off routing check passes | signoff routing |
+| Slew, capacitance, clock slew | no pin over (worst slew 285.1 ps at SS, limit 320); clock slew 52.9 ps at TT (limit 60) | signoff electrical, clocks |
 | 24 scan chains within 5% | 24 chains of 662 to 663 flops, spread 0.15%, 4 lockup latches | tools/check_scan_chains.py |
-| Scan shift through every chain | 24 chains pass on the routed netlist; the copy with one chain cut fails | tools/scan_sim.py |
-| No control output unknown after reset | 9 control outputs known after reset on the routed netlist, `mac_rpt_last` among them | tools/reset_sim.py |
+| Scan shift through every chain | 24 chains pass on the routed netlist of the fourth closure run; not run on the fifth | tools/scan_sim.py |
+| No control output unknown after reset | 9 control outputs known after reset on the fourth closure run's routed netlist, `mac_rpt_last` among them; not run on the fifth | tools/reset_sim.py |
 | Last tone out of ingress to last report word, 1,300 cycles | 755 (an upper bound, measured at the ports) | signoff bench |
 | One received frame at the PHY's maximum rate, 2,100 cycles | 2,057 | signoff bench, `workload` |
 | Outline, die area at most 46,600 um2 | 273.024 x 170.64 um, 46,588.8 um2; 55.9% of the core used | config, tools/check_cells.py |
@@ -74,9 +73,9 @@ constraint checks. It closes with `ci: N passed, N failed`.
 
 `make signoff` rebuilds the layout to GDS, runs `signoff run signoff/ftm.toml` in both modes at SS, TT
 and FF, then the own scripts of `doc/signoff.rst` with their bad-input tests, and builds the hand-off
-views into `build/handoff/` (`make handoff`). In the fourth closure run the tree stage to GDS took 1 h 34 min
-(detailed routing 57 min at 10 threads, 43.0 GB at its peak), the sign-off 26 min at 14 jobs, and the own
-checks and hand-off views about 35 min.
+views into `build/handoff/` (`make handoff`). In the fifth closure run the stages to GDS took 2 h 21 min
+from an empty build folder (detailed routing 1 h 10 min at 10 threads, 42.7 GB at its peak) and the
+sign-off 26 min at 14 jobs; in the fourth, the own checks and hand-off views took about 35 min.
 
 ## Closed and open
 
@@ -94,7 +93,9 @@ Closed:
 - Every own clock target at SS and FF: skew, insertion, core_clk against ctl_clk, the SRAM lead (the
   phy_clk RAM and two first-path RAMs by the tree stage's straight hang and measured branch search) and
   the fab port registers; clock slew and port skew in sign-off.
-- 24 scan chains, and the shift and reset simulations of the routed netlist.
+- Crossings, slew and capacitance, clock slew and port skew pass in sign-off (fifth closure run).
+- 24 scan chains (fifth closure run), and the shift and reset simulations of the fourth closure run's
+  routed netlist.
 - Hand-off views of the fourth closure run with their read-backs and broken-copy tests (`make handoff`),
   and the hold report by mode and corner (`runs/hold-report.rst`).
 - CI: its steps, run one by one at commit 3b5345b (the placement from the fourth run's clone), passed:
@@ -102,9 +103,6 @@ Closed:
   floorplan and constraint checks. `.ci/run` itself was last run whole at commit a6fa8aa.
 
 Open:
-- Hold in the band at FF (func -1.0 ps, shift -3.9 ps), the four slew pins and the scan_out crossing
-  entry of the fourth closure run. Their fixes (a 4 ps hold margin in the ECO with band cells allowed one
-  flavour slower, a slew round in the ECO, 10% margins in the global-route repair, the crossing entry by
-  register) passed the sign-off command's slack, electrical and crossings checks on a copy of that run's
-  database, but have not run through the flow to a full sign-off.
+- Hold at FF on five through-bus inputs, -1.8 ps in the fifth closure run. The ECO's check of the
+  swapped cell's own inputs (commit 23f4159) has not run through a full sign-off yet.
 - Release 1.0 has not been made: `make signoff` has not passed from a clean checkout.
