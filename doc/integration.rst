@@ -178,7 +178,7 @@ south edge to the flop columns at both ends of the band, and every through-bus f
 taps of the core_clk register tree, with their test enable on ``scan_en``. Both clock pins of each IFFT
 register file hang on one net.
 
-The fourth closure run's trees, from the routed parasitics (skew and latest arrival by
+The fifth closure run's trees, from the routed parasitics (skew and latest arrival by
 ``tools/check_clock.py``, the means by the sign-off command):
 
 .. list-table::
@@ -189,25 +189,25 @@ The fourth closure run's trees, from the routed parasitics (skew and latest arri
      - Latest arrival at SS, ps
      - Mean arrival at the port registers, SS / TT / FF, ps
    * - core_clk
-     - 69.2
-     - 293.4
-     - 231.8 / 178.1 / 151.1
+     - 65.0
+     - 289.7
+     - 232.4 / 178.7 / 151.7
    * - ctl_clk
-     - 49.1
-     - 294.4
-     - 247.9 / 182.2 / 146.0
+     - 27.8
+     - 267.3
+     - 240.4 / 176.8 / 141.6
    * - phy_clk
-     - 28.7
-     - 112.8
-     - 91.7 / 69.2 / 57.9
+     - 28.2
+     - 110.6
+     - 91.3 / 68.7 / 57.5
    * - mac_clk
-     - 33.0
-     - 122.6
-     - 108.5 / 83.0 / 70.3
+     - 31.8
+     - 121.9
+     - 108.4 / 82.8 / 70.1
    * - fab_clk
-     - 60.0
-     - 208.2
-     - 166.7 / 132.1 / 114.4
+     - 59.4
+     - 205.8
+     - 165.3 / 130.9 / 113.4
 
 What the SoC takes from the trees is the mean arrival of each clock at the block's port registers, at
 each corner (the last column). The port budgets count from that arrival, and the Liberty models carry it
@@ -412,7 +412,7 @@ path from the SoC's supply to the block's cells, because the drops of the SoC's 
 own grid add. The block's own drop is computed with every M9 pin held at the supply, at the power of the
 bench's workload, with 4 mW added for each of the 13 SRAMs (52 mW in all) as the specification assumes.
 We give the block 2.5% of the 3% (17.5 mV) and leave the SoC 0.5% (3.5 mV) from its supply to the block's
-M9 pins, straps included. In the fourth closure run the block's own drop is 2.24% on VDD (15.7 mV, at the
+M9 pins, straps included. In the fifth closure run the block's own drop is 2.24% on VDD (15.7 mV, at the
 reports RAM) and 1.40% on VSS. Each of the three instances needs the same share at its own pins.
 
 Power grid

@@ -89,11 +89,11 @@ before repair where no clock tree was built. Each run has its record beside this
      - no judged marker (76,491 in stock classes); LVS passes
      - 116,996 logic cells, 17,737 um2, 3,683 hold buffers (1.52%), 55.9% utilization, die 273.0 x 170.6 um
    * - closure-run-5
-     - 7660eae, dc575c6 with 8fbfb42 pulled before the ECO
-     - GDS and the full sign-off from an empty build folder (the release attempt)
+     - 7660eae, dc575c6 with 8fbfb42 pulled before the ECO; the ECO and later stages again at 23f4159
+     - GDS and the full sign-off from an empty build folder (the release attempt), own checks and hand-off views
      - func +3.6 at SS; met at every corner in both modes
      - 0
-     - -1.8 at FF on 5 through-bus inputs (24 endpoints in func and in shift); met at SS and TT
+     - -1.8 at FF on 5 through-bus inputs (24 endpoints); after the second ECO -0.3 (5 endpoints); met at SS and TT
      - 0 at global route; 0 router violations
      - no judged marker (76,633 in stock classes); LVS passes
      - 116,996 logic cells, 17,736 um2, 3,624 hold buffers (1.49%), 55.9% utilization, die 273.0 x 170.6 um

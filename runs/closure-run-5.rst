@@ -118,3 +118,42 @@ fab port registers 18.0 ps; every clock target passed; ``make check-cells``: 3,6
 of logic-cell area, SLVT 27.56%, utilization 55.9%. The steps were then stopped, during the bad-input
 tests of the own scripts, so that the ECO could run again in the same build folder: the scan and reset
 simulations and the hand-off views were not run on this database.
+
+The ECO again (commit 23f4159)
+------------------------------
+
+Commit 23f4159 keeps a cell's flavour where a slower one would leave its own data inputs under the hold
+margin and worse than before. It was pulled into the same clone, and ``SIGNOFF_ARGS=--record JOBS=14 make
+signoff`` ran again there at 18:21: the ECO's stamp saw its scripts changed and ran it again from the
+router's database, and fill, final report and GDS followed (``make gds`` 643 s)::
+
+   ECO hold round 0: 214 endpoints under the 4 ps margin before it
+   ECO hold round 0, 260 cells slower: setup 0 endpoints, worst 0.0 ps; hold 9 endpoints, worst -0.8 ps
+   ECO hold round 1: 106 endpoints under the 4 ps margin before it
+   ECO hold round 1, 112 cells slower: setup 0 endpoints, worst 0.0 ps; hold 0 endpoints, worst 0.0 ps
+   ECO hold round 2: 51 endpoints under the 4 ps margin before it
+   ECO slew: 0 drivers of nets over 304 ps left
+   ECO: 387 threshold swaps listed
+
+The sign-off (1,482 s)::
+
+   SIGNOFF FAIL ftm (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+   FAIL  slack        37 of 39 items passed
+     hold/func/FF  -0.000286 ns (at least 0), fab_req_in[29] to u_fab_pipe/req_stage[29]/D; 5 of 16686 endpoints miss, by 0.001095 ns in all
+     hold/shift/FF -0.000286 ns (at least 0), fab_req_in[29] to u_fab_pipe/req_stage[29]/D; 5 of 32528 endpoints miss, by 0.001095 ns in all
+   figures: setup_slack_ns=0.003552 hold_slack_ns=-0.000286 power_mw=147.56 clock_slew_ps=53.8
+
+The same five inputs miss by 0.2 to 0.3 ps at FF. On the worst, the port buffer and the band's AND2 are
+both RVT, the slowest flavour, and the capture flop is LVT again (hold time 8.4 ps); the flop is clocked
+15.3 ps of wire after its leaf buffer, with 48.5 ps of clock slew, 10.6 ps after the reference pin of the
+input delay. No threshold swap is left on that path: what remains is the tree, which would hang these
+stage-1 flops on a nearer fab_clk leaf (the stray-flop rule moves a band flop only from more than 60 um).
+That change was not made in this session.
+
+Every other step of ``make signoff`` ran on this database: check-scan and its broken copies, clock
+targets at SS and FF (the figures above, fab port registers 31.9 and 18.1 ps), cells (3,624 hold
+buffers, 1.49%, SLVT 27.56%), the bad-input tests of the own scripts, scan shift simulation (171 s) and
+its broken copy, reset simulation and its copies without reset, and the hand-off views with their
+read-backs and broken-copy tests (``make handoff``, below). ``runs/signoff.csv`` and
+``runs/hold-report.rst`` come from this pass.

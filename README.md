@@ -23,29 +23,30 @@ before it steers the session record.
 
 Figures come from the fifth closure run (`runs/closure-run-5.rst`): `make signoff` in a fresh clone of
 commit dc575c6 with an empty build folder, with commit 8fbfb42 (files that only the routed-database ECO
-reads) pulled in during the tree stage. Its sign-off ended `SIGNOFF FAIL` with 27 checks passing; slack
-failed alone, by 1.6 to 1.8 ps of hold at FF on five through-bus inputs, after the ECO had taken their
-capture flops to RVT, whose hold time is longer. Commit 23f4159 stops the ECO from doing that. Every own
-check that ran passed.
+reads) pulled in during the tree stage, then `make signoff` again in that clone at commit 23f4159, which
+redid the ECO and the stages after it. Its sign-off ended `SIGNOFF FAIL` with 27 checks passing; slack
+failed alone, by 0.2 to 0.3 ps of hold at FF on five through-bus inputs, whose data cells are already
+the slowest flavour. That miss is in `signoff/pending` (the run read an empty list). Every own check
+passed.
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
 | Setup at SS, TT and FF, both modes | met; func +3.6 ps at SS (the ECO swapped 12 cells faster for -6.2 ps after routing) | signoff slack |
-| Hold at SS, TT and FF, both modes | -1.8 ps at FF on 5 through-bus inputs (24 endpoints, -21.1 ps in all, in func and in shift); met at SS and TT | signoff slack |
+| Hold at SS, TT and FF, both modes | -0.3 ps at FF on 5 through-bus inputs (-1.1 ps in all, in func and in shift); met at SS and TT | signoff slack |
 | Hold buffers under 10% of cell area | 3,624 buffers, 1.49% of logic-cell area | tools/check_cells.py |
 | Skew 80 ps per domain, SRAM pins included | core_clk 65.0 ps at SS, 49.1 at FF; ctl, phy, mac, fab 27.8, 28.2, 31.8, 59.4 at SS | tools/check_clock.py |
 | core_clk against ctl_clk, 80 ps | ctl_clk +5.1 ps at SS, -7.7 at FF | tools/check_clock.py |
 | Insertion delay 350 ps | core_clk 289.7 ps at SS; others 111 to 267 | tools/check_clock.py |
 | SRAM clock pins 0 to 40 ps ahead at SS | core_clk +4.2 (`u_firstpath/g_ram[2]`) to +22.7 ps; phy +16.2; mac +27.1 | tools/check_clock.py |
-| Through-bus port registers within 50 ps of their mean | 31.9 ps at SS, 18.0 at FF (sign-off: 29.2 ps) | tools/check_clock.py, signoff clocks |
+| Through-bus port registers within 50 ps of their mean | 31.9 ps at SS, 18.1 at FF (sign-off: 29.3 ps) | tools/check_clock.py, signoff clocks |
 | SLVT at most 28% of cells | 27.56% of logic cells | tools/check_cells.py |
 | Static IR drop 3% per rail, 4 mW per SRAM | VDD 2.24% (15.7 mV), VSS 1.40% (9.8 mV), at 147.5 mW | signoff ir, power |
 | DRC, LVS | no judged DRC marker (76,633 in rule classes that stock blocks also break); LVS passes | signoff drc, lvs |
 | Routing | 0 router violations, 771,839 um of wire; the sign-off routing check passes | signoff routing |
-| Slew, capacitance, clock slew | no pin over (worst slew 285.1 ps at SS, limit 320); clock slew 52.9 ps at TT (limit 60) | signoff electrical, clocks |
+| Slew, capacitance, clock slew | no pin over (limit 320 ps); clock slew 53.8 ps at TT (limit 60) | signoff electrical, clocks |
 | 24 scan chains within 5% | 24 chains of 662 to 663 flops, spread 0.15%, 4 lockup latches | tools/check_scan_chains.py |
-| Scan shift through every chain | 24 chains pass on the routed netlist of the fourth closure run; not run on the fifth | tools/scan_sim.py |
-| No control output unknown after reset | 9 control outputs known after reset on the fourth closure run's routed netlist, `mac_rpt_last` among them; not run on the fifth | tools/reset_sim.py |
+| Scan shift through every chain | 24 chains pass on the routed netlist; the copy with one chain cut fails | tools/scan_sim.py |
+| No control output unknown after reset | 9 control outputs known after reset on the routed netlist, `mac_rpt_last` among them | tools/reset_sim.py |
 | Last tone out of ingress to last report word, 1,300 cycles | 755 (an upper bound, measured at the ports) | signoff bench |
 | One received frame at the PHY's maximum rate, 2,100 cycles | 2,057 | signoff bench, `workload` |
 | Outline, die area at most 46,600 um2 | 273.024 x 170.64 um, 46,588.8 um2; 55.9% of the core used | config, tools/check_cells.py |
@@ -75,7 +76,7 @@ constraint checks. It closes with `ci: N passed, N failed`.
 and FF, then the own scripts of `doc/signoff.rst` with their bad-input tests, and builds the hand-off
 views into `build/handoff/` (`make handoff`). In the fifth closure run the stages to GDS took 2 h 21 min
 from an empty build folder (detailed routing 1 h 10 min at 10 threads, 42.7 GB at its peak) and the
-sign-off 26 min at 14 jobs; in the fourth, the own checks and hand-off views took about 35 min.
+sign-off 25 min at 14 jobs, and the own checks and hand-off views about 35 min.
 
 ## Closed and open
 
@@ -94,15 +95,19 @@ Closed:
   phy_clk RAM and two first-path RAMs by the tree stage's straight hang and measured branch search) and
   the fab port registers; clock slew and port skew in sign-off.
 - Crossings, slew and capacitance, clock slew and port skew pass in sign-off (fifth closure run).
-- 24 scan chains (fifth closure run), and the shift and reset simulations of the fourth closure run's
-  routed netlist.
-- Hand-off views of the fourth closure run with their read-backs and broken-copy tests (`make handoff`),
+- 24 scan chains, and the shift and reset simulations of the routed netlist.
+- Hand-off views of the fifth closure run with their read-backs and broken-copy tests (`make handoff`),
   and the hold report by mode and corner (`runs/hold-report.rst`).
 - CI: its steps, run one by one at commit 3b5345b (the placement from the fourth run's clone), passed:
   model tests, committed cases, proofs, bench, mutants, placement, `signoff run --early`, and the
   floorplan and constraint checks. `.ci/run` itself was last run whole at commit a6fa8aa.
 
 Open:
-- Hold at FF on five through-bus inputs, -1.8 ps in the fifth closure run. The ECO's check of the
-  swapped cell's own inputs (commit 23f4159) has not run through a full sign-off yet.
-- Release 1.0 has not been made: `make signoff` has not passed from a clean checkout.
+- Hold at FF on five through-bus inputs, -0.3 ps (`signoff/pending`). The port buffer and the band's AND2
+  on those paths are RVT already; the capture flops hang 15.3 ps of wire from their fab_clk leaf buffer.
+  The next step is in the tree: hang these stage-1 flops on a nearer leaf. Three attempts (the tree's
+  stage-1 lead, band swaps in the ECO, the ECO's check of a register's own inputs) took the miss from
+  -14.9 ps on 441 inputs to this.
+- Release 1.0 has not been made: `make signoff` has not passed, and the fifth run was not one
+  `make signoff` at one commit (two pulls of ECO files, and a second pass from the ECO on).
+- `.ci/run` was not run whole after commit a6fa8aa; its steps were run one by one at 3b5345b.
