@@ -5,10 +5,14 @@
 # a path short of hold go one flavour slower (SLVT to LVT to RVT) where the setup slack through them
 # stays above a margin; on a multiplier this is the remedy that the hold rule leaves, since no delay cell
 # goes on its nets. Band cells are held (do-not-touch) against new cells and moves; a swap adds neither,
-# so a band cell may go one flavour slower for hold, and never faster. Hold is repaired to a margin of
-# FTM_ECO_HOLD_MARGIN ps in this view, since the sign-off command extracts the wires on its own: on the
-# fourth closure run, five through-bus inputs that this view left met missed hold by up to 1.0 ps at
-# FF in sign-off, and one band chain link left at -3.7 ps here read -3.9 ps there.
+# so a band cell may go one flavour slower for hold, and faster only as the capture register of a hold
+# path (below). Hold is repaired to a margin of FTM_ECO_HOLD_MARGIN ps in this view, since the sign-off
+# command extracts the wires on its own: on the fourth closure run, five through-bus inputs that this
+# view left met missed hold by up to 1.0 ps at FF in sign-off. Most of that difference was this view's:
+# its SPEF was read once for both corners, and its vias had no resistance. On the fifth closure run's
+# routed database, reading the SPEF for each corner moved one of those inputs from +1.33 to -0.29 ps at
+# FF, and with both fixes this view read the five as sign-off did (-0.27 to -0.32 ps here, -0.16 to
+# -0.29 ps there).
 #
 # A repair with new or moved cells was tried first. Its detailed route, in one session with the extracted
 # parasitics, reached 49 GB; in the global router's incremental mode the resizer stopped on guides short
@@ -21,11 +25,41 @@ set_propagated_clock [all_clocks]
 set ::ftm_setup_keep 5.0
 set ::ftm_flavours {R L SL}
 
+# The technology LEF gives the cut layers no resistance, so the extraction would take every via as a short.
+# The platform's RC file (SET_RC_TCL) gives each via layer its resistance for the estimates; the same
+# values go on the cut layers here, in ohms. On the fifth closure run this view, without them, read five
+# through-bus inputs met at FF that the sign-off command read 0.2 to 0.3 ps short: their capture clock
+# runs through the fab_clk tree's vias, and the data from the port through few.
+proc ftm_eco_via_resistance {} {
+  set handle [open $::env(SET_RC_TCL)]
+  set text [read $handle]
+  close $handle
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohm]} {
+      set layer [[ord::get_db_tech] findLayer $name]
+      if {$layer eq "NULL"} {
+        error "ECO: via layer $name of $::env(SET_RC_TCL) not in the technology"
+      }
+      $layer setResistance [expr {$kohm * 1000.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "ECO: no via resistance in $::env(SET_RC_TCL)"
+  }
+  puts "ECO: resistance of $count via layers from $::env(SET_RC_TCL)"
+}
+
+# The SPEF is read for each corner: read once with several corners loaded, it left the fast corner's
+# hold off in the flow's final report.
 proc ftm_eco_extract {name} {
   set spef $::env(RESULTS_DIR)/$name.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc ftm_eco_paths {kind {limit 0}} {
@@ -55,11 +89,12 @@ proc ftm_eco_report {label} {
 }
 
 # The next flavour of a cell, faster (+1) or slower (-1), or "" where there is none
-proc ftm_flavour {inst step} {
+# A band register may go faster as the capture register of a hold path (band_register 1), see below.
+proc ftm_flavour {inst step {band_register 0}} {
   if {[[$inst getMaster] isBlock]} {
     return ""
   }
-  if {[$inst isDoNotTouch] && ($step > 0 || ![ftm_in_band $inst])} {
+  if {[$inst isDoNotTouch] && (($step > 0 && !$band_register) || ![ftm_in_band $inst])} {
     return ""
   }
   # clock tree cells stay as built
@@ -90,6 +125,21 @@ proc ftm_hold_at {inst} {
   set worst 1e30
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF"} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Worst hold slack of the paths through a cell's outputs
+proc ftm_hold_through {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
       set slack [get_property $pin slack_min]
       if {$slack ne "" && $slack ne "INF"} {
@@ -144,6 +194,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set ::ftm_eco_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+ftm_eco_via_resistance
 define_process_corner -ext_model_index 0 X
 ftm_eco_extract 5_2_route_eco_before
 lassign [ftm_eco_report "after detailed routing"] setup_count setup_worst hold_count hold_worst
@@ -211,23 +262,123 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# Capture registers: a register's faster flavour has a shorter hold time (on the fifth closure run's
+# database, SDFHx1 from LVT to SLVT took 2.4 ps off the hold check of five through-bus stage-1 flops at
+# FF, whose AND2 and port buffer were already RVT and whose band takes no delay cell). A register at the
+# end of a hold path still under the margin goes one flavour faster where that raises the worst hold
+# slack over its own data inputs and the paths through its outputs. Its clock-to-output is shorter too,
+# so where a register that it drives then falls below that worst, the driven register goes faster with
+# it, once, under the same rule; otherwise both keep their flavour.
+proc ftm_is_register {inst} {
+  return [regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]
+}
+
+proc ftm_hold_around {insts} {
+  set worst 1e30
+  foreach inst $insts {
+    set worst [expr {min($worst, [ftm_hold_at $inst], [ftm_hold_through $inst])}]
+  }
+  return $worst
+}
+
+proc ftm_setup_around {insts} {
+  set worst 1e30
+  foreach inst $insts {
+    set worst [expr {min($worst, [ftm_setup_through $inst])}]
+  }
+  return $worst
+}
+
+# Registers that an output of inst drives on a hold path with slack under limit
+proc ftm_hold_loads {inst limit} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach path [find_timing_paths -from $pin -path_delay min -slack_max $limit -group_path_count 20 -endpoint_path_count 1] {
+      set end [get_property $path endpoint]
+      if {[$end is_top_level_port]} {
+        continue
+      }
+      set load [[sta::sta_to_db_pin $end] getInst]
+      if {[lsearch -exact $loads $load] < 0 && $load ne $inst} {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
+proc ftm_faster_registers {hold_margin} {
+  set captures {}
+  foreach path [ftm_eco_paths min $hold_margin] {
+    set end [get_property $path endpoint]
+    if {[$end is_top_level_port]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $end] getInst]
+    if {[ftm_is_register $inst] && [lsearch -exact $captures $inst] < 0} {
+      lappend captures $inst
+    }
+  }
+  set swapped 0
+  foreach inst $captures {
+    set master [ftm_flavour $inst 1 1]
+    if {$master eq ""} {
+      continue
+    }
+    set set [list $inst]
+    set before [ftm_hold_around $set]
+    if {$before >= $hold_margin} {
+      continue
+    }
+    set olds [list [$inst getMaster]]
+    ftm_swap $inst $master
+    set after [ftm_hold_around $set]
+    if {$after <= $before} {
+      set loads {}
+      set load_masters {}
+      foreach load [ftm_hold_loads $inst $before] {
+        set load_master [ftm_flavour $load 1 1]
+        if {[ftm_is_register $load] && $load_master ne ""} {
+          lappend loads $load
+          lappend load_masters $load_master
+        }
+      }
+      # the worst before, over the driven registers too, with inst as it was
+      ftm_swap $inst [lindex $olds 0]
+      set before [ftm_hold_around [concat $set $loads]]
+      ftm_swap $inst $master
+      foreach load $loads load_master $load_masters {
+        lappend set $load
+        lappend olds [$load getMaster]
+        ftm_swap $load $load_master
+      }
+      set after [ftm_hold_around $set]
+    }
+    if {$after <= $before || [ftm_setup_around $set] < $::ftm_setup_keep} {
+      foreach member $set old $olds {
+        ftm_swap $member $old
+      }
+      continue
+    }
+    puts [format "ECO register faster: %s, worst hold around %.2f ps before, %.2f ps after" \
+      [join [lmap member $set {$member getName}] " with "] $before $after]
+    incr swapped [llength $set]
+  }
+  return $swapped
+}
+
+set swapped [ftm_faster_registers $hold_margin]
+incr swaps $swapped
+ftm_eco_report "capture registers, $swapped faster"
+
 # Slew: the driver of a net with a pin over 95% of the 320 ps limit goes one flavour faster, where hold
 # through it stays above the hold margin. The global-route repair judges slew on its own estimate: on the fourth closure
 # run the sign-off command read four pins over the limit at SS (up to 338.8 ps, RVT drivers of 30 um
 # nets), which this view had not repaired.
-proc ftm_hold_through {inst} {
-  set worst 1e30
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      set slack [get_property $pin slack_min]
-      if {$slack ne "" && $slack ne "INF"} {
-        set worst [expr {min($worst, $slack)}]
-      }
-    }
-  }
-  return $worst
-}
 
 proc ftm_slew_drivers {} {
   set block [ord::get_db_block]
@@ -285,13 +436,15 @@ ftm_eco_report "after the slew rounds"
 # The swaps go to a list that eco_apply.tcl applies to the router's database in a session of its own:
 # extract_parasitics drops the router's patches from the database in memory, and a database written
 # after it lost 15 M2 shapes against its GDS (the sign-off command's lvs, gds/wires).
+set ::ftm_eco_changed {}
 set list [open $::env(RESULTS_DIR)/5_2_eco_swaps.txt w]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[dict get $::ftm_eco_masters $name] ne $master} {
+    dict set ::ftm_eco_changed $name $master
     puts $list [list $name $master]
   }
 }
 close $list
-puts "ECO: $swaps threshold swaps listed"
+puts "ECO: [llength [dict keys $::ftm_eco_changed]] cells with a new flavour listed, after $swaps swaps"
