@@ -178,7 +178,7 @@ south edge to the flop columns at both ends of the band, and every through-bus f
 taps of the core_clk register tree, with their test enable on ``scan_en``. Both clock pins of each IFFT
 register file hang on one net.
 
-The fifth closure run's trees, from the routed parasitics (skew and latest arrival by
+The trees of the release 1.0 run, from the routed parasitics (skew and latest arrival by
 ``tools/check_clock.py``, the means by the sign-off command):
 
 .. list-table::
@@ -199,7 +199,7 @@ The fifth closure run's trees, from the routed parasitics (skew and latest arriv
    * - phy_clk
      - 28.2
      - 110.6
-     - 91.3 / 68.7 / 57.5
+     - 91.3 / 68.8 / 57.5
    * - mac_clk
      - 31.8
      - 121.9
@@ -207,7 +207,7 @@ The fifth closure run's trees, from the routed parasitics (skew and latest arriv
    * - fab_clk
      - 59.4
      - 205.8
-     - 165.3 / 130.9 / 113.4
+     - 165.3 / 131.0 / 113.4
 
 What the SoC takes from the trees is the mean arrival of each clock at the block's port registers, at
 each corner (the last column). The port budgets count from that arrival, and the Liberty models carry it
@@ -368,6 +368,12 @@ delay from the pin to its register.
 These are the budgets that the block was closed against. The SoC's own timing of the assembled design
 uses the Liberty models, which carry the block's real arcs at each corner.
 
+Hold at the through-bus inputs has little to spare at FF. In the release 1.0 run the worst input
+(``fab_req_in[27]``) keeps 0.4 ps, with the budget's minimum of 0 ps outside, so the fabric must hold each
+word until its fab_clk edge as the block's registers see it. The SoC should check these inputs in its own
+timing, because its parasitics and clock arrival at the block's pins are not the ones the block was
+closed with.
+
 The reset pins carry no budget. Each is bounded inside the block, from the pin to the clear pins of its
 synchronizers, by one period of the synchronizer's clock. ``scan_en`` and ``scan_mode`` are held
 constant in each mode and are not timed.
@@ -412,7 +418,7 @@ path from the SoC's supply to the block's cells, because the drops of the SoC's 
 own grid add. The block's own drop is computed with every M9 pin held at the supply, at the power of the
 bench's workload, with 4 mW added for each of the 13 SRAMs (52 mW in all) as the specification assumes.
 We give the block 2.5% of the 3% (17.5 mV) and leave the SoC 0.5% (3.5 mV) from its supply to the block's
-M9 pins, straps included. In the fifth closure run the block's own drop is 2.24% on VDD (15.7 mV, at the
+M9 pins, straps included. In the release 1.0 run the block's own drop is 2.24% on VDD (15.7 mV, at the
 reports RAM) and 1.40% on VSS. Each of the three instances needs the same share at its own pins.
 
 Power grid

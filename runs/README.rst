@@ -97,3 +97,12 @@ before repair where no clock tree was built. Each run has its record beside this
      - 0 at global route; 0 router violations
      - no judged marker (76,633 in stock classes); LVS passes
      - 116,996 logic cells, 17,736 um2, 3,624 hold buffers (1.49%), 55.9% utilization, die 273.0 x 170.6 um
+   * - release-1.0
+     - 7660eae, 4dd4163
+     - GDS, the full sign-off (``SIGNOFF PASS``), the own checks and the hand-off views, from a clean checkout with an empty build folder
+     - func +3.6 at SS; met at every corner in both modes
+     - 0
+     - met; +0.4 at FF (``fab_req_in[27]``), func and shift
+     - 0 at global route; 0 router violations
+     - no judged marker (76,633 in stock classes); LVS passes
+     - 116,996 logic cells, 17,736 um2, 3,624 hold buffers (1.49%), 55.9% utilization, die 273.0 x 170.6 um

@@ -1,17 +1,17 @@
 Hold by corner and mode
 =======================
 
-Measured by ``tools/handoff/hold_report.py`` (``make handoff at 23f4159 with uncommitted changes, 495 s on two threads``) on ``build/flow/results/6_final.odb`` with ``build/flow/results/6_final.spef``, one OpenROAD session a mode and corner, clocks propagated. Every min-delay check counts (hold, removal, and hold at the outputs).
+Measured by ``tools/handoff/hold_report.py`` (``make handoff at 4dd4163 with uncommitted changes, 482 s on two threads``) on ``build/flow/results/6_final.odb`` with ``build/flow/results/6_final.spef``, one OpenROAD session a mode and corner, clocks propagated. Every min-delay check counts (hold, removal, and hold at the outputs).
 
 ===== ====== ======== ======== ======= ====================
 mode  corner worst ps total ps failing untimed hold buffers
 ===== ====== ======== ======== ======= ====================
 func  SS     28.5     0.0      0       0
-func  TT     14.1     0.0      0       0
-func  FF     -0.3     -1.1     5       0
-shift SS     20.3     0.0      0       2347
-shift TT     11.7     0.0      0       2347
-shift FF     -0.3     -1.1     5       2347
+func  TT     14.4     0.0      0       0
+func  FF     0.4      0.0      0       0
+shift SS     11.5     0.0      0       2347
+shift TT     4.5      0.0      0       2347
+shift FF     0.4      0.0      0       2347
 ===== ====== ======== ======== ======= ====================
 
 Hold buffers
@@ -25,10 +25,10 @@ Each buffer is given the kind of the pins that it feeds, through any further buf
 kind                     buffers area um2 func SS ps func TT ps func FF ps shift SS ps shift TT ps shift FF ps
 ======================== ======= ======== ========== ========== ========== =========== =========== ===========
 core to ctl              0       0.0      0          0          0          0           0           0
-two-clock macro pins     557     40.6     17275      11515      8212       10193       6765        4808
+two-clock macro pins     557     40.6     17245      11499      8205       10167       6751        4802
 scan shift between trees 0       0.0      0          0          0          0           0           0
-scan shift within a tree 2398    174.8    64251      43521      31418      10718       7209        5179
-other                    669     48.8     20577      13760      9805       18785       12554       8933
+scan shift within a tree 2398    174.8    64236      43514      31414      10718       7209        5179
+other                    669     48.8     20554      13749      9799       18762       12543       8928
 ======================== ======= ======== ========== ========== ========== =========== =========== ===========
 
 A buffer is on an IFFT multiplier net when the net into it or out of it, its chain's driver or a pin that it feeds belongs to a rotator's u_k1, u_k2 or u_k3. Those that feed only scan inputs sit on a branch of a multiplier register's output to the next flop of its chain, and are counted apart.

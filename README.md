@@ -17,33 +17,28 @@ decided something has its record in `runs/`.
 
 ## Status
 
-Not signed off, and not released. The RTL is frozen at commit 7660eae: the frozen RTL of 7e3b1c9 plus one
-change, justified by the first full pass's setup miss, that takes the software request into core_clk
-before it steers the session record.
-
-Figures come from the fifth closure run (`runs/closure-run-5.rst`): `make signoff` in a fresh clone of
-commit dc575c6 with an empty build folder, with commit 8fbfb42 (files that only the routed-database ECO
-reads) pulled in during the tree stage, then `make signoff` again in that clone at commit 23f4159, which
-redid the ECO and the stages after it. Its sign-off ended `SIGNOFF FAIL` with 27 checks passing; slack
-failed alone, by 0.2 to 0.3 ps of hold at FF on five through-bus inputs, whose data cells are already
-the slowest flavour. That miss is in `signoff/pending` (the run read an empty list). Every own check
-passed.
+Release 1.0 is commit 4dd4163, and it is signed off. `make signoff` in a fresh clone of that commit with
+an empty build folder ended `SIGNOFF PASS` in func and shift at SS, TT and FF (28 checks passed), every
+own script passed, and the hand-off views were built (`runs/release-1.0.rst`). The RTL is frozen at
+commit 7660eae: the frozen RTL of 7e3b1c9 plus one change, justified by the first full pass's setup miss,
+that takes the software request into core_clk before it steers the session record. The figures below
+come from that run.
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
-| Setup at SS, TT and FF, both modes | met; func +3.6 ps at SS (the ECO swapped 12 cells faster for -6.2 ps after routing) | signoff slack |
-| Hold at SS, TT and FF, both modes | -0.3 ps at FF on 5 through-bus inputs (-1.1 ps in all, in func and in shift); met at SS and TT | signoff slack |
+| Setup at SS, TT and FF, both modes | met; func +3.6 ps at SS | signoff slack |
+| Hold at SS, TT and FF, both modes | met; +0.4 ps at FF (`fab_req_in[27]`, func and shift), +14.4 and +4.5 ps at TT, +28.5 and +11.5 ps at SS | signoff slack |
 | Hold buffers under 10% of cell area | 3,624 buffers, 1.49% of logic-cell area | tools/check_cells.py |
 | Skew 80 ps per domain, SRAM pins included | core_clk 65.0 ps at SS, 49.1 at FF; ctl, phy, mac, fab 27.8, 28.2, 31.8, 59.4 at SS | tools/check_clock.py |
 | core_clk against ctl_clk, 80 ps | ctl_clk +5.1 ps at SS, -7.7 at FF | tools/check_clock.py |
 | Insertion delay 350 ps | core_clk 289.7 ps at SS; others 111 to 267 | tools/check_clock.py |
 | SRAM clock pins 0 to 40 ps ahead at SS | core_clk +4.2 (`u_firstpath/g_ram[2]`) to +22.7 ps; phy +16.2; mac +27.1 | tools/check_clock.py |
 | Through-bus port registers within 50 ps of their mean | 31.9 ps at SS, 18.1 at FF (sign-off: 29.3 ps) | tools/check_clock.py, signoff clocks |
-| SLVT at most 28% of cells | 27.56% of logic cells | tools/check_cells.py |
-| Static IR drop 3% per rail, 4 mW per SRAM | VDD 2.24% (15.7 mV), VSS 1.40% (9.8 mV), at 147.5 mW | signoff ir, power |
+| SLVT at most 28% of cells | 27.59% of logic cells | tools/check_cells.py |
+| Static IR drop 3% per rail, 4 mW per SRAM | VDD 2.24% (15.7 mV), VSS 1.40% (9.8 mV), at 147.6 mW | signoff ir, power |
 | DRC, LVS | no judged DRC marker (76,633 in rule classes that stock blocks also break); LVS passes | signoff drc, lvs |
 | Routing | 0 router violations, 771,839 um of wire; the sign-off routing check passes | signoff routing |
-| Slew, capacitance, clock slew | no pin over (limit 320 ps); clock slew 53.8 ps at TT (limit 60) | signoff electrical, clocks |
+| Slew, capacitance, clock slew | no pin over (worst 285.1 ps at SS, limit 320); clock slew 54.4 ps at TT (limit 60) | signoff electrical, clocks |
 | 24 scan chains within 5% | 24 chains of 662 to 663 flops, spread 0.15%, 4 lockup latches | tools/check_scan_chains.py |
 | Scan shift through every chain | 24 chains pass on the routed netlist; the copy with one chain cut fails | tools/scan_sim.py |
 | No control output unknown after reset | 9 control outputs known after reset on the routed netlist, `mac_rpt_last` among them | tools/reset_sim.py |
@@ -74,9 +69,9 @@ constraint checks. It closes with `ci: N passed, N failed`.
 
 `make signoff` rebuilds the layout to GDS, runs `signoff run signoff/ftm.toml` in both modes at SS, TT
 and FF, then the own scripts of `doc/signoff.rst` with their bad-input tests, and builds the hand-off
-views into `build/handoff/` (`make handoff`). In the fifth closure run the stages to GDS took 2 h 21 min
-from an empty build folder (detailed routing 1 h 10 min at 10 threads, 42.7 GB at its peak) and the
-sign-off 25 min at 14 jobs, and the own checks and hand-off views about 35 min.
+views into `build/handoff/` (`make handoff`). In the release 1.0 run the stages to GDS took 2 h 14 min
+from an empty build folder (detailed routing 1 h 4 min at 10 threads, 43.1 GB at its peak), the
+sign-off 25 min at 14 jobs, and the own checks and hand-off views 33 min.
 
 ## Closed and open
 
@@ -88,26 +83,21 @@ Closed:
   and routed netlists; mutants 29 of 30 and 20 of 20, the last survivor (the weight RAM enable stuck
   high) answered by a k-induction proof in `tests/cases/proofs`; coverage 97.9% and 96.4%.
 - Constraints by mode, with a reason above every exception and the proofs of those inside one clock in
-  `doc/signoff.rst`; sdc, constrained and exceptions pass.
-- The power grid with narrow via stacks; IR drop, DRC, LVS and routing pass.
-- Setup in both modes at every corner, through the threshold-swap ECO on the routed database.
-- Every own clock target at SS and FF: skew, insertion, core_clk against ctl_clk, the SRAM lead (the
-  phy_clk RAM and two first-path RAMs by the tree stage's straight hang and measured branch search) and
-  the fab port registers; clock slew and port skew in sign-off.
-- Crossings, slew and capacitance, clock slew and port skew pass in sign-off (fifth closure run).
-- 24 scan chains, and the shift and reset simulations of the routed netlist.
-- Hand-off views of the fifth closure run with their read-backs and broken-copy tests (`make handoff`),
-  and the hold report by mode and corner (`runs/hold-report.rst`).
-- CI: its steps, run one by one at commit 3b5345b (the placement from the fourth run's clone), passed:
-  model tests, committed cases, proofs, bench, mutants, placement, `signoff run --early`, and the
-  floorplan and constraint checks. `.ci/run` itself was last run whole at commit a6fa8aa.
+  `doc/signoff.rst`.
+- Sign-off: `SIGNOFF PASS` in func and shift at SS, TT and FF from a clean checkout (release 1.0), with
+  an empty `signoff/pending`.
+- Every own target: clock skew, insertion, core_clk against ctl_clk, SRAM lead, fab port registers,
+  hold-buffer area, SLVT share, 24 chains, and the scan shift and reset simulations of the routed netlist.
+- Hand-off views with their read-backs and broken-copy tests (`make handoff`), and the hold report by
+  mode and corner (`runs/hold-report.rst`), from the release run.
+- CI: `.ci/run` passed whole at commit 4dd4163 with an empty HOME, in 1,816 s.
 
 Open:
-- Hold at FF on five through-bus inputs, -0.3 ps (`signoff/pending`). The port buffer and the band's AND2
-  on those paths are RVT already; the capture flops hang 15.3 ps of wire from their fab_clk leaf buffer.
-  The next step is in the tree: hang these stage-1 flops on a nearer leaf. Three attempts (the tree's
-  stage-1 lead, band swaps in the ECO, the ECO's check of a register's own inputs) took the miss from
-  -14.9 ps on 441 inputs to this.
-- Release 1.0 has not been made: `make signoff` has not passed, and the fifth run was not one
-  `make signoff` at one commit (two pulls of ECO files, and a second pass from the ECO on).
-- `.ci/run` was not run whole after commit a6fa8aa; its steps were run one by one at 3b5345b.
+- Hold at FF keeps under 1 ps at the worst through-bus inputs and on the band's scan link from
+  `req_stage[35]` to `req_stage[39]` (+0.4 ps). It is met, with no margin left for a different
+  extraction. The tree change that would give it margin (hanging the stage-1 flops on a nearer fab_clk
+  leaf) was not made; the last 0.3 ps came from the ECO, which takes a capture register one threshold
+  flavour faster.
+- The SRAMs have typical-only timing views and no layout, so timing through them, their power and the IR
+  drop are estimates.
+- CI runs for about 30 minutes against its aim of 20; placement takes most of it.
