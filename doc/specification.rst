@@ -879,11 +879,16 @@ buffer.
 
 After detailed routing, a threshold-swap ECO (``flow/eco.tcl``) reads slack on the extracted wires and
 moves cells on setup-short paths one flavour faster and cells on paths with less than 4 ps of hold one
-flavour slower, where 5 ps of setup stays. The 4 ps cover the difference between its extraction and the
-sign-off command's. A band cell takes no new cell and no move, but may go one flavour slower for hold,
-never faster. Last, the driver of a net with a pin over 95% of the 320 ps slew limit goes one flavour
-faster where the hold margin stays. The flavours share outline and pins, so no wire changes. Slew and
-capacitance repair at global route keeps 10% under the limits for the same reason.
+flavour slower, where 5 ps of setup stays. Its extraction gives the vias the platform's resistance, and
+its SPEF is read for each corner, so that it reads hold as the sign-off command does; the 4 ps cover what
+difference is left. A band cell takes no new cell and no move, but may go one flavour slower for hold.
+A capture register still short of the hold margin then goes one flavour faster, band registers
+included, because a faster register has a shorter hold time (SDFHx1 from LVT to SLVT gains 2.4 ps at D
+at FF). The swap stands where it raises the worst hold over the register's inputs and the paths through
+its outputs, and a register that it drives goes faster with it where that link would otherwise fall.
+Last, the driver of a net with a pin over 95% of the 320 ps slew limit goes one flavour faster where the
+hold margin stays. The flavours share outline and pins, so no wire changes. Slew and capacitance repair
+at global route keeps 10% under the limits for the same reason.
 
 
 Budgets
