@@ -200,6 +200,16 @@ on an IFFT multiplier's data path or in the band.
 
 ``make signoff`` ran from 20:33:04 to 23:43:49, 3 h 10 min 45 s in all.
 
+The release bars
+----------------
+
+After commit 4ed3037 had committed this run's ``runs/signoff.csv``, the clone was brought to that commit
+and ``signoff run signoff/ftm.toml --release -j 14 --out build/signoff-release`` ran on the same build
+folder (1,645 s). It passed, with the figures within the record's bounds::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ftm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 
