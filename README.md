@@ -19,11 +19,11 @@ decided something has its record in `runs/`.
 
 Release 1.0 is commit 4dd4163, and it is signed off. `make signoff` in a fresh clone of that commit with
 an empty build folder ended `SIGNOFF PASS` in func and shift at SS, TT and FF (28 checks passed), every
-own script passed, and the hand-off views were built (`runs/release-1.0.rst`). `signoff run --release`
-on that build, with its `runs/signoff.csv` committed, passed too (29 checks, the record included). The RTL is frozen at
-commit 7660eae: the frozen RTL of 7e3b1c9 plus one change, justified by the first full pass's setup miss,
-that takes the software request into core_clk before it steers the session record. The figures below
-come from that run.
+own script passed, and the hand-off views were built (`runs/release-1.0.rst`). `signoff run --release` on
+that build, with its `runs/signoff.csv` committed, passed too (29 checks, the record included). The RTL
+is frozen at commit 7660eae: the frozen RTL of 7e3b1c9 plus one change, justified by the first full
+pass's setup miss, that takes the software request into core_clk before it steers the session record. The
+figures below come from that run.
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
