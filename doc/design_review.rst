@@ -248,3 +248,72 @@ review. The closure run is recorded in runs/closure-run.rst.
      - The M8 strap vias are removed where a stack passes (``flow/pdn_vias.tcl``). The grid alone then
        had no V8 marker, and the closure run's DRC has no judged marker.
      - signoff drc, closure run
+
+
+Review of the power recovery plan
+=================================
+
+The Power section of the specification (access-driven gates on the SRAM clock ports and on the session
+unit's pending tables, at the same function, ports, timing targets and outline) was read against the
+requirements and the design as built at release 1.0 before the RTL was changed. Findings 30 and 31 were
+found by reading the plan against the design. Findings 32 to 34 come from a reviewer who had no part in
+the plan, who read it with the specification, the RTL draft and the 1.0 release database (one OpenSTA
+arrival query at SS and FF) and ran no bench or flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 8 24 24 20
+
+   * - No.
+     - Finding
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - 30
+     - A gate in front of an SRAM clock port costs the macro its clock lead
+     - Serious
+     - An ICGx1 where the macro's clock buffer stands drives the 25 fF pin in about 216 ps at SS with
+       about 430 ps of slew. With the buffer kept behind it, the 1.0 core_clk leads of +4.2 to +22.7 ps
+       become about -33 to -14 ps, and the lead that covers the macros' 50 ps input hold at FF is gone.
+     - The buffer stays behind the gate. The flow takes an SRAM gate as a macro gate: off the tree
+       before it is built, then hung with its buffer on the branch whose lead, measured through the gate,
+       is 0 to 40 ps. The ingress write port stays ungated, and the IFFT register files get no second
+       gate.
+     - tools/check_clock.py at SS and FF (SRAM lead through each gate), signoff slack (hold at FF on the
+       macro inputs)
+   * - 31
+     - Four units have no ``scan_en``, so their new gates would close during shift
+     - Serious
+     - A gate in the session unit with its test enable low follows an enable decoded from flops that are
+       themselves shifting, so the entry registers of the event table miss shift edges and every chain
+       through them is corrupted.
+     - ``ftm_ingress``, ``ftm_window``, ``ftm_session`` and ``ftm_mac_if`` gain a ``scan_en`` input, which
+       every new gate takes at its test enable. The unit benches pass unchanged.
+     - tools/scan_sim.py on the routed netlist, all 24 chains, and its broken-copy run
+   * - 32
+     - The report FIFO's read-port gate on mac_clk cannot keep the macro's lead
+     - Moderate
+     - In 1.0 the read port's buffer hangs on mac_clk's root net, 27.1 ps ahead of the mac_clk register
+       mean at SS. An ICGx1 in front of it adds about 42 ps, which puts the port about 15 ps behind at SS
+       and takes about 20 ps of its input hold at FF. The tree has no earlier branch.
+     - The read port stays ungated, like the ingress write port (about 1.3 mW)
+     - tools/check_clock.py (mac_clk SRAM lead), signoff slack
+   * - 33
+     - No bench can tell a gate that never closes
+     - Minor
+     - A gate whose enable is stuck at 1, or whose reset term is inverted, passes every bench run,
+       because release 1.0 is that design. Only the power goal would see it, and one such gate costs at
+       most about 3 mW.
+     - An own check counts the clock edges that reach each gated macro port on the workload run against
+       its accesses, and fails on a copy with one gate stuck open
+     - tools/power/sram_access.sh and its broken-copy run
+   * - 34
+     - Figures in the plan were off, and the plan did not show its saving
+     - Minor
+     - The ingress write port is worth 1.73 mW, not 1.2 mW. The IFFT stage gates are open in about 46% of
+       the workload, not most of it. The integration notes still counted 16 gates. The plan stated the
+       15.6 mW needed without estimating what the gates save.
+     - Figures corrected, and the saving of each gate estimated from the access counts of the workload
+       (Dalaman-FTM run records, Power at release 1.0)
+     - signoff power on the 1.1 layout

@@ -174,8 +174,9 @@ within 80 ps per domain, SRAM clock pins included, and an insertion delay within
 ctl_clk tree is padded at its root until its mean arrival matches that of core_clk, so that edges aligned
 at the pins are also aligned at the registers. The fab_clk tree runs from the pin at the middle of the
 south edge to the flop columns at both ends of the band, and every through-bus flop sees the clock within
-50 ps of their mean arrival, because each of them is a port register. The 16 clock gates are ICG cells on
-taps of the core_clk register tree, with their test enable on ``scan_en``. Both clock pins of each IFFT
+50 ps of their mean arrival, because each of them is a port register. The 18 register clock gates are ICG cells on
+taps of the core_clk register tree, and 9 more gate SRAM clock ports, each hung with its buffer where the
+macro keeps its clock lead. Every gate has its test enable on ``scan_en``. Both clock pins of each IFFT
 register file hang on one net.
 
 The trees of the release 1.0 run, from the routed parasitics (skew and latest arrival by

@@ -1099,3 +1099,148 @@ standard-cell area. Three groups of paths need added delay at FF:
 
 Hold delay stays off the IFFT multiplier paths, which are short of setup slack at SS, and out of the
 through-bus channel.
+
+
+Power
+=====
+
+Where the power goes
+--------------------
+
+Release 1.0 draws 147.59 mW at TT on the bench's workload run, by the sign-off power check of its rebuild
+(Dalaman-FTM run records, Power at release 1.0). Of that, 52.0 mW is the specification's 4 mW for each of
+the 13 SRAMs, which the check adds and no design change moves. The rest, 95.59 mW, is the instances' own
+power. The SRAMs take 43.0 mW of it, and nearly all of that is internal power on their clock pins: the
+macros' Liberty charges the same energy on every clock edge whether the port is enabled or not, so each
+core_clk macro draws about 3.03 mW whatever it does. The logic takes the other 52.6 mW: the clock network
+about 17.5 mW, the registers 18.6 mW and the combinational cells 16.5 mW, with 2.2 mW of leakage in all.
+
+The target for release 1.1 is 132 mW on the same workload, at the same function, ports, timing targets
+and outline. The saving has to come from the 95.59 mW, so it must be at least 15.6 mW. An idle macro
+clock edge is the largest waste, so we gate the SRAM clock ports first and then the register groups that
+idle. The IFFT multipliers and the through-bus band keep their 1.0 form.
+
+SRAM clock gates
+----------------
+
+Each SRAM port that idles on the workload gets a clock gate of its own, an ``ftm_clock_gate`` in the
+unit beside the macro, whose output drives that one port's clock pin and nothing else. The gate's enable
+is the port's own access enable (``ce`` of a single-port RAM, ``wen`` or ``ren`` of a register-file
+port) ORed with the inverted reset of the port's domain, and its test enable is ``scan_en``. A two-clock
+macro is gated on each port by its own side's enable and reset. The access enables are registers already,
+because every SRAM input comes straight from a register, so the enable is settled a whole cycle before
+the edge that it lets through. Software accesses to the weights and the session records set the same
+enables, so they are clocked as before.
+
+The gate changes no function. A port that is not enabled ignores its clock edge, and a port that gets no
+edge does the same: it writes nothing and its read data holds its last value. In reset the gates are
+open, as every gate in the design is, and in ``shift`` ``scan_en`` opens them, so that the macros see the
+same edges as in 1.0 whenever the enable itself could be wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 14 30 9 9
+
+   * - Port
+     - Clock
+     - Enable
+     - Gate
+     - Access share
+     - Saving, mW
+   * - Weight RAM
+     - core_clk
+     - ``ram_ce``
+     - ``u_window/u_weights_gate``
+     - 20.6%
+     - 2.38
+   * - First-path RAM 0 to 3, each
+     - core_clk
+     - ``ram_ce[i]``
+     - ``u_firstpath/g_ram[i].u_gate``
+     - 4.7%
+     - 2.86
+   * - Session records, bits 127:0
+     - core_clk
+     - ``ram_ce``
+     - ``u_session/u_record_low_gate``
+     - 1.4%
+     - 2.96
+   * - Session records, bits 255:128
+     - core_clk
+     - ``ram_ce``
+     - ``u_session/u_record_high_gate``
+     - 1.4%
+     - 2.96
+   * - Ingress FIFO, read port
+     - core_clk
+     - ``ren``
+     - ``u_ingress/u_read_gate``
+     - 18.4%
+     - 2.44
+   * - Report FIFO, write port
+     - core_clk
+     - ``wen``
+     - ``u_mac_if/u_write_gate``
+     - 0.3%
+     - 2.99
+
+The access share is the port's accesses over its clock's edges in the workload run, and the saving is
+(1 - share) times the port's 3.03 mW less about 0.03 mW for the gate and its buffer (Dalaman-FTM run
+records, Power at release 1.0). The SRAM gates come to about 25.1 mW.
+Six ports stay on their ungated clocks. The ingress FIFO's write port hangs on the root net of
+phy_clk's two-level tree, and the report FIFO's read port on the root net of mac_clk's tree, 27 ps
+ahead of the mac_clk registers at SS in 1.0. Neither tree has an earlier branch from which a gate could
+keep the port's clock lead: an ICGx1 in front of the report FIFO's buffer adds about 42 ps at SS, which
+would put the port about 15 ps behind its registers and take about 20 ps from its input hold at FF. The
+two ports are worth about 1.7 and 1.3 mW. The four IFFT register files already sit behind their stage
+gates, which are open in about 46% of the workload's cycles. A second gate in series there would buy at
+most the idle share of stage 1's two banks, about 2.7 mW, and would cost the clock lead that these macros
+need for their input hold.
+
+Register groups
+---------------
+
+The entry registers of the session unit's two pending tables (keys, data, order and ages: 1,308 flops in
+the event table and 316 in the descriptor table) change only on an insert or an age tick. They sit behind
+one gate in each table whose enable is (insert | tick | ~rst_n). On the workload the event table's
+registers change in 0.09% of the cycles and the descriptor table's in 0.36%, so the two gates save up to
+3.4 and 0.9 mW. The insert is decoded from the session
+state register and a registered lookup, one AND deep, and the tick from the age prescaler, so the enable
+is settled well before the gate's clock edge even though the gate's clock runs ahead of its registers.
+The valid bits and the registered lookup stay on the free clock.
+
+With the SRAM gates that makes about 29.4 mW, which puts the workload at about 118 mW, 14 mW under the
+target. Further groups idle too, the time base's loop, scaling and event registers above all (up to
+5.0 mW), but they are left on the free clock in this release: the target is met without them, and each
+gate adds a branch to balance in the tree and an enable path to close at SS. The IFFT, the window
+while a frame streams, the picosecond counter and the TSF synchronizer run on every cycle.
+
+Gates in the clock tree
+-----------------------
+
+A gate in front of a macro adds its own delay to the macro's clock path. In 1.0 each macro hung behind a
+BUFx12 on the branch that put its pins 4 to 23 ps ahead of its clock's register mean at SS, and that lead
+helps the macros' 50 ps input hold at FF. An ICGx1 driving a macro's 25 fF clock pin itself would take
+about 216 ps at SS with about 430 ps of slew, beyond the macro's clock table and the slew limit. The
+BUFx12 therefore stays, behind the gate, and the flow takes the gate as a macro gate, not as a register
+gate: the gate's clock pin is taken off before the tree is built, and after the tree the gate and its
+buffer are placed at the macro's first clock pin and hung on the branch whose arrival, measured through
+the gate and the buffer, puts the pins 0 to 40 ps ahead of the register mean, aiming at 20 ps. That
+branch lies about one tree level earlier than in 1.0. A gated macro never hangs on a gate output without
+its buffer. The register-group gates of the pending tables are balanced inside the register tree as the
+other register gates are.
+
+The enable of an SRAM gate is a register on the macro's own clock, and the gate's clock arrives ahead of
+that register by the macro's lead plus the delay of the gate and its buffer, about 140 ps at SS in the
+worst case. The path is one register and one OR gate, so the 700 ps of a core_clk stage cover it. A
+register-group gate's clock comes up to about 205 ps ahead of the latest register that drives its
+enable, which leaves about 500 ps for the five or so gates of the table enables.
+
+Scan
+----
+
+In 1.0 ``scan_en`` reached only the IFFT and the first-path unit. A gate whose test enable is low during
+shift follows an enable decoded from flops that are themselves shifting, so its registers or its macro
+would miss shift edges and every chain through them would break. ``ftm_ingress``, ``ftm_window``,
+``ftm_session`` and ``ftm_mac_if`` therefore gain a ``scan_en`` input, which ``ftm_top`` connects to the
+port. No other port of a unit or of the block changes.

@@ -12,7 +12,7 @@ have the SHA-256 that the sign-off report lists as its inputs). ``tools/power/po
 the two, and the tables below are its output, rounded::
 
    git archive 4dd4163 rtl | tar -x -C /tmp/ftm-1.0
-   tools/power/sram_access.sh /tmp/ftm-1.0/rtl > sram_access.txt
+   SRAM_GATES=0 tools/power/sram_access.sh /tmp/ftm-1.0/rtl > sram_access.txt
    python3 tools/power/power_breakdown.py --power build/signoff/ftm/power \
        --netlist build/signoff/ftm/layout/final.v --report build/signoff/ftm/report.json \
        --access sram_access.txt --groups tools/power/register_groups.txt
