@@ -451,7 +451,7 @@ Shift works like this:
 
 - ``scan_mode`` is high for the whole test. Each reset synchronizer then passes its reset pin straight
   through, so the tester controls every reset directly. The resets are held high while shifting.
-- ``scan_en`` high selects the scan inputs of every flop. It is also the test enable of the 16 clock
+- ``scan_en`` high selects the scan inputs of every flop. It is also the test enable of the 27 clock
   gates, which stay open while it is high.
 - The tester drives all five clocks at 100 MHz and pulses them together. The shift mode times the five
   together, with 300 ps of setup uncertainty, and the lockup latches cover the skew between trees.

@@ -247,9 +247,19 @@ module ftm_firstpath (
     end
   end
 
+  // Each RAM is clocked only for its own accesses, since the macro draws its clock power on every edge
   for (genvar i = 0; i < 4; i++) begin : g_ram
+    logic ram_clk;
+
+    ftm_clock_gate u_gate (
+      .clk     (clk),
+      .en      (ram_ce[i] | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (ram_clk)
+    );
+
     ftm_sram_256x64 u_ram (
-      .clk   (clk),
+      .clk   (ram_clk),
       .ce    (ram_ce[i]),
       .we    (ram_we[i]),
       .addr  (ram_addr[i]),

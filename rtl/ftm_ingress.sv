@@ -8,6 +8,7 @@ module ftm_ingress (
   input  logic        core_clk,
   input  logic        wr_rst_n,
   input  logic        rd_rst_n,
+  input  logic        scan_en,
 
   input  logic        phy_valid,
   input  logic        phy_sof,
@@ -195,12 +196,24 @@ module ftm_ingress (
   logic [6:0]  raddr;
   logic [63:0] rdata;
 
+  // The read port is clocked only for its reads, since the macro draws its clock power on every edge.
+  // The write port stays on phy_clk's root net: its two-level tree has no earlier branch that would
+  // keep the port's clock lead behind a gate.
+  logic read_clk;
+
+  ftm_clock_gate u_read_gate (
+    .clk     (core_clk),
+    .en      (ren | ~rd_rst_n),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
   ftm_sram_128x64 u_fifo (
     .wclk  (phy_clk),
     .wen   (wen),
     .waddr (waddr),
     .wdata (wdata),
-    .rclk  (core_clk),
+    .rclk  (read_clk),
     .ren   (ren),
     .raddr (raddr),
     .rdata (rdata)

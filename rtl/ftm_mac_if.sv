@@ -9,6 +9,7 @@ module ftm_mac_if (
   input  logic        mac_side_rst_n,
   input  logic        core_side_rst_n,
   input  logic        mac_rst_n_mac,
+  input  logic        scan_en,
 
   input  logic        mac_desc_valid,
   output logic        mac_desc_ready,
@@ -175,8 +176,20 @@ module ftm_mac_if (
   logic [5:0]  raddr;
   logic [63:0] rdata;
 
+  // The write port is clocked only for its writes, since the macro draws its clock power on every edge.
+  // The read port stays on mac_clk: its buffer hangs on the root net of mac_clk's tree, so a gate
+  // there would leave the port behind the registers that feed it.
+  logic write_clk;
+
+  ftm_clock_gate u_write_gate (
+    .clk     (core_clk),
+    .en      (wen | ~core_side_rst_n),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
   ftm_sram_64x64 u_reports (
-    .wclk  (core_clk),
+    .wclk  (write_clk),
     .wen   (wen),
     .waddr (waddr),
     .wdata (wdata),

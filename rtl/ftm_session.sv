@@ -7,6 +7,7 @@
 module ftm_session (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        ev_valid,
   output logic        ev_ready,
@@ -184,6 +185,7 @@ module ftm_session (
   ) u_event_table (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (scan_en),
     .tick        (tick),
     .age_limit   (age_limit),
     .lookup_key  (op_seq),
@@ -207,6 +209,7 @@ module ftm_session (
   ) u_desc_table (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (scan_en),
     .tick        (tick),
     .age_limit   (age_limit),
     .lookup_key  (op_seq),
@@ -223,8 +226,27 @@ module ftm_session (
   );
 
   // record RAMs, bits 127:0 and 255:128
+  // Each macro draws its clock power on every edge, enabled or not, so it is clocked only for its
+  // accesses. The two RAMs have a gate each, so that each gate drives one macro's clock pin.
+  logic record_low_clk;
+  logic record_high_clk;
+
+  ftm_clock_gate u_record_low_gate (
+    .clk     (clk),
+    .en      (ram_ce | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (record_low_clk)
+  );
+
+  ftm_clock_gate u_record_high_gate (
+    .clk     (clk),
+    .en      (ram_ce | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (record_high_clk)
+  );
+
   ftm_sram_256x128 u_record_low (
-    .clk   (clk),
+    .clk   (record_low_clk),
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),
@@ -233,7 +255,7 @@ module ftm_session (
   );
 
   ftm_sram_256x128 u_record_high (
-    .clk   (clk),
+    .clk   (record_high_clk),
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),

@@ -8,6 +8,7 @@ module ftm_session_table #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_en,
   input  logic                  tick,
   input  logic [15:0]           age_limit,
   input  logic [7:0]            lookup_key,
@@ -135,8 +136,20 @@ module ftm_session_table #(
     end
   end
 
+  // Entry registers behind a gate
+  // Keys, data, order and ages change only on an insert or an age tick, which come a few times in a
+  // thousand cycles, so these registers are clocked only then. Open in reset and in shift.
+  logic entry_clk;
+
+  ftm_clock_gate u_entry_gate (
+    .clk     (clk),
+    .en      (insert | tick | ~rst_n),
+    .test_en (test_en),
+    .gclk    (entry_clk)
+  );
+
   // the new entry becomes the youngest
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (insert && insert_select[i]) begin
         key[i] <= insert_key;
@@ -154,7 +167,7 @@ module ftm_session_table #(
   end
 
   // age in ticks, saturating
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (insert && insert_select[i]) begin
         age[i] <= '0;

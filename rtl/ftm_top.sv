@@ -193,6 +193,7 @@ module ftm_top (
     .core_clk      (core_clk),
     .wr_rst_n      (ingress_wr_rst_n),
     .rd_rst_n      (ingress_rd_rst_n),
+    .scan_en       (scan_en),
     .phy_valid     (phy_valid),
     .phy_sof       (phy_sof),
     .phy_data      (phy_data),
@@ -209,6 +210,7 @@ module ftm_top (
   ftm_window u_window (
     .clk         (core_clk),
     .rst_n       (core_rst_n_core),
+    .scan_en     (scan_en),
     .word_valid  (word_valid),
     .word_ready  (word_ready),
     .word_data   (word_data),
@@ -306,6 +308,7 @@ module ftm_top (
   ftm_session u_session (
     .clk         (core_clk),
     .rst_n       (core_rst_n_core),
+    .scan_en     (scan_en),
     .ev_valid    (ev_valid),
     .ev_ready    (ev_ready),
     .ev_rx       (ev_rx),
@@ -339,6 +342,7 @@ module ftm_top (
     .mac_side_rst_n  (mac_side_rst_n),
     .core_side_rst_n (core_side_rst_n),
     .mac_rst_n_mac   (mac_rst_n_mac),
+    .scan_en         (scan_en),
     .mac_desc_valid  (mac_desc_valid),
     .mac_desc_ready  (mac_desc_ready),
     .mac_desc_data   (mac_desc_data),

@@ -6,6 +6,7 @@
 module ftm_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        word_valid,
   output logic        word_ready,
@@ -211,8 +212,19 @@ module ftm_window (
     end
   end
 
+  // The macro draws its clock power on every edge, enabled or not, so it is clocked only for its
+  // accesses. Like every gate, this one is open in reset and in shift.
+  logic ram_clk;
+
+  ftm_clock_gate u_weights_gate (
+    .clk     (clk),
+    .en      (ram_ce | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (ram_clk)
+  );
+
   ftm_sram_256x32 u_weights (
-    .clk   (clk),
+    .clk   (ram_clk),
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),

@@ -10,6 +10,11 @@ synth = "build/flow/results/1_2_yosys.v"
 odb = "build/flow/results/6_final.odb"
 gds = "build/flow/results/6_final.gds"
 
+# release 1.1: power of the workload at TT, the specification's 4 mW per SRAM included
+[[goal]]
+figure = "power_mw"
+max = 132
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ftm_func.sdc"]

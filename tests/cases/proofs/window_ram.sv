@@ -2,6 +2,7 @@
 module window_ram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        word_valid,
   output logic        word_ready,
   input  logic [63:0] word_data,
