@@ -34,9 +34,53 @@ proc ftm_close_band {} {
   }
 }
 
+# SRAM clock gates off the tree
+# A clock gate whose output reaches macro clock pins and nothing else belongs to its macro. Left on the
+# tree, it would get a subtree and be balanced as a register gate, and its macro would lose its clock
+# lead to the gate's delay. Its clock pin is taken off here and hung with the macro after the tree.
+set ::ftm_sram_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set gated [$output getNet]
+  if {$gated eq "NULL" || [llength [$gated getBTerms]]} {
+    continue
+  }
+  set macros {}
+  set others 0
+  foreach iterm [$gated getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock] && [string match *clk [[$iterm getMTerm] getName]]} {
+      lappend macros [$load getName]
+    } else {
+      incr others
+    }
+  }
+  set macros [lsort -unique $macros]
+  if {$others || ![llength $macros]} {
+    continue
+  }
+  # the hang gives each gate one buffer and places both at one macro's clock pin
+  if {[llength $macros] > 1} {
+    error "clock gate [$inst getName] drives the clock pins of [llength $macros] macros: [join $macros {, }]"
+  }
+  set clock [$inst findITerm CLK]
+  if {[$clock getNet] eq "NULL"} {
+    error "clock gate [$inst getName] has no clock"
+  }
+  dict set ::ftm_sram_gates [$gated getName] [list [$inst getName] [[$clock getNet] getName]]
+  $clock disconnect
+}
+
 # SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
 # registers, so their clock pins are taken off here and hung on the register tree once it is built.
+# A gated pin records its gate and the net of the gate's clock pin.
 set ::ftm_sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -47,11 +91,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$net eq "NULL" || ![string match *clk [[$iterm getMTerm] getName]]} {
       continue
     }
-    lappend ::ftm_sram_clocks [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    set root [$net getName]
+    set gate ""
+    if {[dict exists $::ftm_sram_gates $root]} {
+      lassign [dict get $::ftm_sram_gates $root] gate root
+    }
+    lappend ::ftm_sram_clocks [list [$inst getName] [[$iterm getMTerm] getName] $root $gate]
     $iterm disconnect
   }
 }
-puts "Took [llength $::ftm_sram_clocks] SRAM clock pins off the tree"
+puts "Took [llength $::ftm_sram_clocks] SRAM clock pins and [dict size $::ftm_sram_gates] SRAM clock gates off the tree"
 
 # Register clock pins under a net, through the tree's buffers
 proc ftm_tree_sinks {net} {
@@ -319,6 +368,10 @@ proc ftm_balance_gates {root_name} {
 # so a branch farther than the 25 um that bounded the stub before may be taken. A buffer at the load
 # instead, tried on the second run's tree, left the macro pins 100 to 177 ps of slew at SS at the end of
 # the long wire.
+# A macro behind an SRAM clock gate keeps that buffer behind the gate: an ICGx1 driving the 25 fF clock
+# pin itself takes about 216 ps at SS with about 430 ps of slew. The gate stands with the buffer at the
+# first clock pin, and its clock pin is the one that hangs, so the stub counts the delay of both cells
+# and the branch comes out a level or two earlier than for a buffer alone (ftm_sram_hang).
 proc ftm_sram_buffer_site {buffer pin_box} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -333,11 +386,13 @@ proc ftm_hang_sram_clocks {} {
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
   set macros {}
   foreach entry $::ftm_sram_clocks {
-    lassign $entry inst_name pin_name root_name
-    dict lappend macros [list $inst_name $root_name] $pin_name
+    lassign $entry inst_name pin_name root_name gate_name
+    dict lappend macros [list $inst_name $root_name $gate_name] $pin_name
   }
   set drivers {}
+  set inputs {}
   dict for {key pins} $macros {
+    set gate_name [lindex $key 2]
     set name sram_clock_[dict size $drivers]
     set driver [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_net]
@@ -352,6 +407,17 @@ proc ftm_hang_sram_clocks {} {
     }
     $driver setPlacementStatus PLACED
     dict set drivers $key $driver
+    dict set inputs $key [$driver findITerm A]
+    if {$gate_name ne ""} {
+      set gate [$block findInst $gate_name]
+      set gate_net [[$gate findITerm GCLK] getNet]
+      $gate_net setSigType CLOCK
+      [$driver findITerm A] connect $gate_net
+      set first [[$block findInst [lindex $key 0]] findITerm [lindex $pins 0]]
+      $gate setLocation {*}[ftm_sram_buffer_site $gate [$first getBBox]]
+      $gate setPlacementStatus PLACED
+      dict set inputs $key [$gate findITerm CLK]
+    }
   }
   set chosen {}
   set best {}
@@ -363,7 +429,7 @@ proc ftm_hang_sram_clocks {} {
     set trees {}
     set off 0
     dict for {key pins} $macros {
-      lassign $key inst_name root_name
+      lassign $key inst_name root_name gate_name
       set inst [$block findInst $inst_name]
       set root [$block findNet $root_name]
       set clock_name [ftm_clock_of $root]
@@ -380,8 +446,10 @@ proc ftm_hang_sram_clocks {} {
       # macro's outline, a branch on its far side was taken with a stub across the macro.
       set pin_box [$first getBBox]
       set buffer [dict get $drivers $key]
-      set input [$buffer findITerm A]
-      set stub 20.0
+      set input [dict get $inputs $key]
+      set gated [expr {$gate_name ne ""}]
+      # first guess of the stub; a gate's tap and the gate add about 25 and 35 ps at SS
+      set stub [expr {$gated ? 90.0 : 20.0}]
       if {$pass > 0} {
         set lead [expr {[dict get $means $clock_name] - [ftm_arrival $first max]}]
         set error [expr {abs($lead - 20)}]
@@ -391,15 +459,14 @@ proc ftm_hang_sram_clocks {} {
         }
         # A move that made the lead worse is taken back, and the macro stays on its best branch
         if {[dict exists $best $key] && [lindex [dict get $best $key] 0] <= $error} {
-          lassign [dict get $best $key] best_error best_net
-          $input disconnect
-          $input connect $best_net
+          lassign [dict get $best $key] best_error best_net best_load
+          ftm_sram_hang $input $best_net [ftm_sram_site [$best_load getInst]]
           dict set settled $key 1
           set off [expr {max($off, $best_error)}]
           continue
         }
         set off [expr {max($off, $error)}]
-        dict set best $key [list $error [$input getNet]]
+        dict set best $key [list $error {*}[dict get $chosen $key]]
         # the last pass only measures, and takes back a worse move
         if {$pass == 3} {
           continue
@@ -407,25 +474,11 @@ proc ftm_hang_sram_clocks {} {
         lassign [dict get $chosen $key] net load
         set stub [expr {[ftm_arrival $first max] - [ftm_arrival $load max]}]
       }
-      if {![dict exists $trees $root_name]} {
-        set loads {}
-        foreach load [ftm_tree_loads [ftm_tree_nets $root]] {
-          set driver [[lindex $load 0] getFirstOutput]
-          if {$driver ne "NULL" && ![string match ICG* [[[$driver getInst] getMaster] getName]]
-              && ![string match clock_tap_* [[$driver getInst] getName]] && ![[[lindex $load 1] getMaster] isBlock]
-              && ![string match sram_clock_* [[$driver getInst] getName]] && ![string match sram_clock_* [[lindex $load 1] getName]]} {
-            lappend loads $load
-          }
-        }
-        dict set trees $root_name $loads
+      if {![dict exists $trees [list $root_name $gated]]} {
+        dict set trees [list $root_name $gated] [ftm_sram_loads $root_name $gated]
       }
-      lassign [ftm_net_by_arrival [dict get $trees $root_name] $pin_box [expr {$target - $stub}]] net load
-      if {[$input getNet] ne $net} {
-        if {[$input getNet] ne "NULL"} {
-          $input disconnect
-        }
-        $input connect $net
-      }
+      lassign [ftm_net_by_arrival [dict get $trees [list $root_name $gated]] $pin_box [expr {$target - $stub}]] net load
+      ftm_sram_hang $input $net [ftm_sram_site $load]
       $buffer setLocation {*}[ftm_sram_buffer_site $buffer $pin_box]
       foreach iterm [$net getITerms] {
         if {[$iterm getInst] eq $load && [$iterm getIoType] eq "INPUT"} {
@@ -433,7 +486,7 @@ proc ftm_hang_sram_clocks {} {
         }
       }
       if {$pass == 0} {
-        puts "[join $pins ,] of $inst_name behind [$buffer getName] on [$net getName]"
+        puts "[join $pins ,] of $inst_name behind [ftm_sram_cells $key $buffer] on [$net getName]"
       }
     }
     if {$pass > 0} {
@@ -453,7 +506,10 @@ proc ftm_hang_sram_clocks {} {
   set short {}
   set means {}
   dict for {key pins} $macros {
-    lassign $key inst_name root_name
+    lassign $key inst_name root_name gate_name
+    if {$gate_name ne ""} {
+      continue
+    }
     set first [[$block findInst $inst_name] findITerm [lindex $pins 0]]
     set clock_name [ftm_clock_of [$block findNet $root_name]]
     if {![dict exists $means $clock_name]} {
@@ -496,7 +552,43 @@ proc ftm_hang_sram_clocks {} {
         $iterm disconnect
         $iterm connect $output
       }
-      ftm_sram_search $inst $pins $buffer $root_name $clock_name 8
+      ftm_sram_search $inst $pins [$buffer findITerm A] $root_name $clock_name 8
+    }
+  }
+
+  # Gated macros outside 8 to 32 ps
+  # A gated macro never hangs straight, since its gate would then drive the macro pins, so one outside
+  # that range goes to the branch search. Each search adds a little load to the branch it takes and can
+  # move the macros hung below that branch, so the gated macros are measured again after each round.
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set search {}
+    set means {}
+    dict for {key pins} $macros {
+      lassign $key inst_name root_name gate_name
+      if {$gate_name eq ""} {
+        continue
+      }
+      set first [[$block findInst $inst_name] findITerm [lindex $pins 0]]
+      set clock_name [ftm_clock_of [$block findNet $root_name]]
+      if {![dict exists $means $clock_name]} {
+        dict set means $clock_name [ftm_sram_mean $clock_name]
+      }
+      set lead [expr {[dict get $means $clock_name] - [ftm_arrival $first max]}]
+      if {$lead < 8 || $lead > 32} {
+        dict set search $key $lead
+      }
+    }
+    if {![dict size $search]} {
+      break
+    }
+    dict for {key lead} $search {
+      lassign $key inst_name root_name
+      puts [format "SRAM %s: %.1f ps ahead behind %s, search round %d" $inst_name $lead \
+        [ftm_sram_cells $key [dict get $drivers $key]] $round]
+      ftm_sram_search [$block findInst $inst_name] [dict get $macros $key] [dict get $inputs $key] $root_name \
+        [ftm_clock_of [$block findNet $root_name]] 8
     }
   }
   estimate_parasitics -placement
@@ -509,67 +601,166 @@ proc ftm_hang_sram_clocks {} {
     if {$driver eq ""} {
       set where "straight on [[$first getNet] getName]"
     } else {
-      set where "behind [$driver getName] on [[[$driver findITerm A] getNet] getName]"
+      set where "behind [ftm_sram_cells $key $driver] on [[[ftm_sram_tip [dict get $inputs $key]] getNet] getName]"
     }
     puts [format "SRAM %s %s: %.1f ps ahead of the %s mean at SS, %s" $inst_name [join $pins ,] \
       [expr {[ftm_sram_mean $clock_name] - [ftm_arrival $first max]}] $clock_name $where]
   }
 }
 
-# Branch search for one SRAM's buffer, each candidate measured
+# Branch search for one SRAM's buffer or gate, each candidate measured
 # The passes judge a branch by its nearest load and the stub measured on the previous branch, which can
 # leave a macro a few ps ahead when the stub differs between branches. Here the candidates nearest the
 # target by that cost are each tried, with placement parasitics, and the one whose measured lead comes
-# nearest 20 ps is kept.
-proc ftm_sram_search {inst pins buffer root_name clock_name count} {
+# nearest 20 ps is kept. The input is the pin that hangs: the buffer's A, or the gate's CLK.
+proc ftm_sram_search {inst pins input root_name clock_name count} {
   set block [ord::get_db_block]
   set first [$inst findITerm [lindex $pins 0]]
-  set input [$buffer findITerm A]
   set pin_box [$first getBBox]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set mean [ftm_sram_mean $clock_name]
-  set stub [expr {[ftm_arrival $first max] - [ftm_arrival $input max]}]
+  set tip [ftm_sram_tip $input]
+  set stub [expr {[ftm_arrival $first max] - [ftm_arrival $tip max]}]
   set target [expr {$mean - 20 - $stub}]
   set ranked {}
-  foreach load [ftm_tree_loads [ftm_tree_nets [$block findNet $root_name]]] {
+  set gated [string match ICG* [[[$input getInst] getMaster] getName]]
+  foreach load [ftm_sram_loads $root_name $gated] {
     lassign $load net load_inst arrival
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]
-        || [string match clock_tap_* [[$driver getInst] getName]] || [[$load_inst getMaster] isBlock]
-        || [string match sram_clock_* [[$driver getInst] getName]] || [string match sram_clock_* [$load_inst getName]]} {
-      continue
-    }
     set distance [ftm_distance $load_inst $pin_box]
-    lappend ranked [list [expr {abs($arrival + 0.1 * $distance - $target) + 0.2 * $distance}] $net]
+    lappend ranked [list [expr {abs($arrival + 0.1 * $distance - $target) + 0.2 * $distance}] $net $load_inst]
   }
-  set candidates [list [$input getNet]]
+  set candidates [list [list [$tip getNet] [ftm_sram_site [$tip getInst]]]]
   foreach entry [lsort -real -index 0 $ranked] {
-    set net [lindex $entry 1]
-    if {[lsearch -exact $candidates $net] < 0} {
-      lappend candidates $net
+    lassign $entry cost net load_inst
+    if {[lsearch -exact -index 0 $candidates $net] < 0} {
+      lappend candidates [list $net [ftm_sram_site $load_inst]]
     }
     if {[llength $candidates] > $count} {
       break
     }
   }
   set best ""
-  foreach net $candidates {
-    $input disconnect
-    $input connect $net
+  foreach candidate $candidates {
+    lassign $candidate net site
+    ftm_sram_hang $input $net $site
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set lead [expr {[ftm_sram_mean $clock_name] - [ftm_arrival $first max]}]
     if {$best eq "" || abs($lead - 20) < abs([lindex $best 0] - 20)} {
-      set best [list $lead $net]
+      set best [list $lead $net $site]
     }
   }
-  lassign $best lead net
-  $input disconnect
-  $input connect $net
+  lassign $best lead net site
+  ftm_sram_hang $input $net $site
   puts [format "SRAM %s: %d branches tried, %.1f ps ahead behind %s on %s" [$inst getName] \
-    [llength $candidates] $lead [$buffer getName] [$net getName]]
+    [llength $candidates] $lead [[[ftm_sram_tip $input] getInst] getName] [$net getName]]
   return $lead
+}
+
+# SRAM clock path onto a branch
+# A buffer's input, the pin that hangs for an ungated macro, goes straight onto the branch. A gate's
+# clock pin goes behind a tap buffer that stands at the branch's load, at the given site, and drives the
+# wire to the gate, as the register gates' taps do. Hung straight on the early branches that they need,
+# the gates' wires loaded the trunk: on the first trial of the gated netlist, six gates went onto one
+# level-1 net of core_clk, and each branch search moved the macros searched before it by up to 25 ps.
+# On the clock's input net, where no earlier branch is left for the tap's delay (mac_clk), the gate
+# hangs straight and the net sees only its wire.
+proc ftm_sram_hang {pin net site} {
+  set block [ord::get_db_block]
+  set inst [$pin getInst]
+  set tip [ftm_sram_tip $pin]
+  if {[string match ICG* [[$inst getMaster] getName]] && [$net getFirstOutput] ne "NULL"} {
+    if {$tip eq $pin} {
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set name [[$iterm getInst] getName]_tap
+        }
+      }
+      set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] $name]
+      set tap_net [odb::dbNet_create $block ${name}_net]
+      $tap_net setSigType CLOCK
+      if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+      }
+      [$tap findITerm Y] connect $tap_net
+      $pin connect $tap_net
+      $tap setPlacementStatus PLACED
+      set tip [$tap findITerm A]
+    }
+    [$tip getInst] setLocation {*}$site
+  } elseif {$tip ne $pin} {
+    set tap_net [$pin getNet]
+    $pin disconnect
+    odb::dbInst_destroy [$tip getInst]
+    odb::dbNet_destroy $tap_net
+    set tip $pin
+  }
+  if {[$tip getNet] ne $net} {
+    if {[$tip getNet] ne "NULL"} {
+      $tip disconnect
+    }
+    $tip connect $net
+  }
+}
+
+# Pin of an SRAM's clock path that sits on its branch: the input of the gate's tap where it has one
+proc ftm_sram_tip {pin} {
+  set net [$pin getNet]
+  if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match sram_clock_*_tap [$driver getName]]} {
+      return [$driver findITerm A]
+    }
+  }
+  return $pin
+}
+
+# Lower left corner of an instance, where a tap is put
+proc ftm_sram_site {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+# Tree loads that stand for the branches an SRAM may take
+# Gate outputs, gate taps and the SRAM buffers are left out, and so are clock gates as loads. A gated
+# macro may also take the clock's own input net, since the gate's delay can leave no earlier branch:
+# mac_clk's report FIFO read port led by 30 ps at release 1.0 from the root buffer's output, and the gate
+# takes about 30 ps at SS.
+proc ftm_sram_loads {root_name gated} {
+  set loads {}
+  foreach load [ftm_tree_loads [ftm_tree_nets [[ord::get_db_block] findNet $root_name]]] {
+    lassign $load net load_inst
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      if {!$gated || ![llength [$net getBTerms]]} {
+        continue
+      }
+    } elseif {[string match ICG* [[[$driver getInst] getMaster] getName]]
+        || [string match clock_tap_* [[$driver getInst] getName]] || [string match sram_clock_* [[$driver getInst] getName]]} {
+      continue
+    }
+    if {[[$load_inst getMaster] isBlock] || [string match ICG* [[$load_inst getMaster] getName]]
+        || [string match sram_clock_* [$load_inst getName]]} {
+      continue
+    }
+    lappend loads $load
+  }
+  return $loads
+}
+
+# Cells in front of an SRAM's clock pins, for the log
+proc ftm_sram_cells {key driver} {
+  set gate_name [lindex $key 2]
+  if {$gate_name eq ""} {
+    return [$driver getName]
+  }
+  set cells "$gate_name and [$driver getName]"
+  set tip [ftm_sram_tip [[[ord::get_db_block] findInst $gate_name] findITerm CLK]]
+  if {[[$tip getMTerm] getName] eq "A"} {
+    set cells "[[$tip getInst] getName], $cells"
+  }
+  return $cells
 }
 
 # Mean late arrival of a clock's register and latch pins, in ps

@@ -17,7 +17,7 @@ ftm_close_band
 # Clock gates into the register tree
 ftm_balance_gates core_clk
 
-# SRAM clock pins onto the built tree
+# SRAM clock pins and their gates onto the built tree
 ftm_hang_sram_clocks
 
 # ctl_clk root padding
