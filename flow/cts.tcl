@@ -826,6 +826,76 @@ proc ftm_delay_stage_two {cell lead skew_limit} {
 }
 
 
+# Registers clustered onto a far leaf
+# The tree builder can leave a register on a leaf far from it: in the first tree of the gated netlist,
+# IFFT stage 3's tag_pipe[3][1] hung on a leaf buffer 95 um away, 14 um from a leaf of the same gated
+# tree, and its clock came 7 ps after the next latest register's, which put core_clk's skew at 82.3 ps
+# at SS once the SRAMs hung. A register whose leaf buffer stands farther than the limit moves to the
+# nearest leaf below the same clock gate (or of the free tree) that drives five or more registers, if
+# that leaf is less than half as far. No leaf takes more than four moved registers.
+proc ftm_leaf_strays {port limit} {
+  set by_net {}
+  foreach iterm [ftm_clock_sinks $port] {
+    dict lappend by_net [$iterm getNet] $iterm
+  }
+  set leaves {}
+  dict for {net iterms} $by_net {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]] && [llength $iterms] >= 5} {
+      dict lappend leaves [ftm_gate_net $net] [list $net [$driver getInst]]
+    }
+  }
+  set moved 0
+  set taken {}
+  dict for {net iterms} $by_net {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set root [ftm_gate_net $net]
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set distance_now [ftm_distance [$driver getInst] $box]
+      if {$distance_now <= $limit || ![dict exists $leaves $root]} {
+        continue
+      }
+      set best ""
+      foreach leaf [dict get $leaves $root] {
+        lassign $leaf leaf_net leaf_driver
+        if {$leaf_net eq $net || ([dict exists $taken $leaf_net] && [dict get $taken $leaf_net] >= 4)} {
+          continue
+        }
+        set distance [ftm_distance $leaf_driver $box]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf_net
+          set best_distance $distance
+        }
+      }
+      if {$best eq "" || $best_distance >= $distance_now / 2} {
+        continue
+      }
+      dict incr taken $best
+      puts [format "Leaf: %s from %s (%.1f um) to %s, %.1f um away" [[$iterm getInst] getName] \
+        [[$driver getInst] getName] $distance_now [[[$best getFirstOutput] getInst] getName] $best_distance]
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  puts "Leaf: $moved $port registers moved to a nearer leaf"
+}
+
+# Net at the top of a clock net's subtree: the output of its clock gate, or the clock's own net
+proc ftm_gate_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 # Band flops away from their leaf
 # The tree builder's clustering can leave a few band flops on a leaf far from them: in one build a leaf
 # at the band's west end also drove two stage-1 flops at the east end through a repair buffer, 276 ps at

@@ -14,6 +14,9 @@ puts "Sized up [ftm_clock_slew fab_clk 60] fab_clk buffers"
 # Band flops closed again
 ftm_close_band
 
+# core_clk registers clocked from far leaves onto leaves beside them
+ftm_leaf_strays core_clk 60
+
 # Clock gates into the register tree
 ftm_balance_gates core_clk
 
