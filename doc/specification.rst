@@ -1226,9 +1226,14 @@ BUFx12 therefore stays, behind the gate, and the flow takes the gate as a macro 
 gate: the gate's clock pin is taken off before the tree is built, and after the tree the gate and its
 buffer are placed at the macro's first clock pin and hung on the branch whose arrival, measured through
 the gate and the buffer, puts the pins 0 to 40 ps ahead of the register mean, aiming at 20 ps. That
-branch lies about one tree level earlier than in 1.0. A gated macro never hangs on a gate output without
-its buffer. The register-group gates of the pending tables are balanced inside the register tree as the
-other register gates are.
+branch lies one or two tree levels earlier than in 1.0, often far from the macro, so the gate's clock
+pin hangs behind a tap buffer that stands at the branch's nearest load and drives the wire to the gate,
+as the register gates' taps do. Hung straight on those early branches, the gates' wires loaded the trunk:
+in the first trial six gates went onto one level-1 net of core_clk, and each gate that was moved shifted
+the macros already placed by up to 25 ps. A gated macro never hangs on a gate output without its buffer,
+and one whose lead lies outside 8 to 32 ps after the passes gets the measured branch search, repeated
+until every gated macro is inside. The register-group gates of the pending tables are balanced inside
+the register tree as the other register gates are.
 
 The enable of an SRAM gate is a register on the macro's own clock, and the gate's clock arrives ahead of
 that register by the macro's lead plus the delay of the gate and its buffer, about 140 ps at SS in the

@@ -662,10 +662,10 @@ proc ftm_sram_search {inst pins input root_name clock_name count} {
 # A buffer's input, the pin that hangs for an ungated macro, goes straight onto the branch. A gate's
 # clock pin goes behind a tap buffer that stands at the branch's load, at the given site, and drives the
 # wire to the gate, as the register gates' taps do. Hung straight on the early branches that they need,
-# the gates' wires loaded the trunk: on the first trial of the gated netlist, six gates went onto one
-# level-1 net of core_clk, and each branch search moved the macros searched before it by up to 25 ps.
-# On the clock's input net, where no earlier branch is left for the tap's delay (mac_clk), the gate
-# hangs straight and the net sees only its wire.
+# the gates' wires loaded the trunk: on the first trial of the gated netlist, five gates went onto one
+# level-1 net of core_clk, and the later searches took a first-path RAM settled before them from 16.9 to
+# -8.1 ps. On the clock's input net, where a shallow tree leaves no earlier branch for the tap's delay,
+# the gate hangs straight and the net sees only its wire.
 proc ftm_sram_hang {pin net site} {
   set block [ord::get_db_block]
   set inst [$pin getInst]
@@ -724,9 +724,9 @@ proc ftm_sram_site {inst} {
 
 # Tree loads that stand for the branches an SRAM may take
 # Gate outputs, gate taps and the SRAM buffers are left out, and so are clock gates as loads. A gated
-# macro may also take the clock's own input net, since the gate's delay can leave no earlier branch:
-# mac_clk's report FIFO read port led by 30 ps at release 1.0 from the root buffer's output, and the gate
-# takes about 30 ps at SS.
+# macro may also take the clock's own input net, since the gate's delay can leave no earlier branch on a
+# shallow tree: at release 1.0 the report FIFO's mac_clk read port led by 30 ps from the output of
+# mac_clk's root buffer, and a gate takes about 30 ps at SS.
 proc ftm_sram_loads {root_name gated} {
   set loads {}
   foreach load [ftm_tree_loads [ftm_tree_nets [[ord::get_db_block] findNet $root_name]]] {
