@@ -75,6 +75,14 @@ check-cells:
 test-own-checks:
 	DB=$(FINAL_DB) SDC=constraints/ftm_func.sdc WORK=build/clockcheck/test tools/test_own_checks.sh
 
+# SRAM clock edges against accesses on the workload run, and the tool's broken copies
+.PHONY: sram-access sram-access-fail
+sram-access:
+	tools/power/sram_access.sh rtl build/power
+
+sram-access-fail:
+	tools/power/sram_access_fail.sh rtl build/power_fail
+
 # Hand-off views into build/handoff, each read back, the read-backs' broken-copy tests and the hold report.
 # MODE_SDCS names each mode's SDC files (comma-separated when a mode has several).
 MODE_SDCS   ?= func=constraints/ftm_func.sdc shift=constraints/ftm_shift.sdc

@@ -42,6 +42,11 @@ Own scripts
      - four-state Icarus run in which no control output is unknown after reset
      - ``reset-sim``
      - ``reset-sim-fail`` (no reset, and a cut reset)
+   * - ``tools/power/sram_access.sh``
+     - on the bench's workload run, each gated SRAM port sees a clock edge without an access in under 1% of
+       its clock's edges (the gate open in reset), and every port's access share for the power record
+     - ``sram-access``
+     - ``sram-access-fail`` (a wrapper missing, a macro renamed, the report FIFO's write gate stuck open)
    * - ``tests/cases/proofs``
      - the k-induction proof that the weight RAM enable mutant changes only a software write pending at
        core reset

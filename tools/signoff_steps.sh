@@ -13,6 +13,8 @@ steps=(
   "check-clock-ff"
   "check-cells"
   "test-own-checks"
+  "sram-access"
+  "sram-access-fail"
   "scan-sim"
   "scan-sim-fail"
   "reset-sim"
