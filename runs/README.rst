@@ -106,3 +106,12 @@ before repair where no clock tree was built. Each run has its record beside this
      - 0 at global route; 0 router violations
      - no judged marker (76,633 in stock classes); LVS passes
      - 116,996 logic cells, 17,736 um2, 3,624 hold buffers (1.49%), 55.9% utilization, die 273.0 x 170.6 um
+   * - power-run-1
+     - c2f0ee6, 63a27f4 (tree) and 03698e1 (later stages)
+     - GDS, the full sign-off (``SIGNOFF FAIL``: crossings entry, 17 slew pins at FF, record), the own clock, cell and scan checks and the scan and reset simulations; 118.07 mW
+     - func +5.2 at SS; met at every corner in both modes
+     - 0
+     - met; +1.4 at FF in shift, +2.7 in func
+     - 0 at global route; 0 router violations
+     - no judged marker (76,179 in stock classes); LVS passes
+     - 115,932 logic cells, 17,707 um2, 4,567 hold buffers (1.88%), SLVT 29.74%, 55.8% utilization, die 273.0 x 170.6 um

@@ -1,0 +1,83 @@
+Power at the first 1.1 layout
+=============================
+
+The first layout of the 1.1 RTL (commit c2f0ee6, ``runs/power-run-1.rst``) draws 118.07 mW at TT on the
+bench's workload run, against 147.59 mW for release 1.0 and the target of 132 mW. The figures come from
+the sign-off power check of that run (``signoff run signoff/ftm.toml``, its ``power/instances.tsv``,
+``layout/final.v`` and ``report.json``), split by ``tools/power/power_breakdown.py`` exactly as the 1.0
+figures in ``runs/power-1.0.rst``, with the access counts of ``tools/power/sram_access.sh`` on the 1.1
+RTL. This is a closure run, not the release run; the release run's figures will replace these. The SRAMs
+have a typical-only abstract Liberty, so every SRAM figure is an estimate.
+
+By kind
+-------
+
+==================================  ======  ======  ======
+Kind, mW                            1.0     1.1     Change
+==================================  ======  ======  ======
+SRAM macros (13 instances)          43.009  17.680  -25.329
+SRAM allowance added by the check   52.000  52.000  0
+Clock network                       17.542  15.477  -2.065
+Registers                           18.579  16.331  -2.248
+Combinational                       16.457  16.583  +0.126
+Total                               147.587 118.072 -29.515
+Leakage, inside the rows above      2.221   2.259   +0.038
+==================================  ======  ======  ======
+
+The clock network now has 27 ICG cells (16 in 1.0) and 9 tap buffers more, and lost the leaf buffers of
+the pending tables' registers. The registers lost the clock-pin power of the tables' 1,624 gated flops.
+Leakage rose with the SLVT share (29.7% of logic cells against 27.6%, see the run record).
+
+By unit
+-------
+
+==============  ======  ======  =======
+Unit, mW        1.0     1.1     Change
+==============  ======  ======  =======
+u_ifft          31.107  31.212  +0.105
+top level       18.733  16.600  -2.133
+u_firstpath     13.494  1.997   -11.497
+u_session       9.706   1.507   -8.199
+u_ingress       5.464   3.025   -2.439
+u_mac_if        4.878   1.865   -3.013
+u_window        4.758   2.408   -2.350
+u_timebase      3.647   3.653   +0.006
+u_fab_pipe      3.170   3.183   +0.013
+u_regs          0.594   0.585   -0.009
+==============  ======  ======  =======
+
+The top level holds the clock tree, whose buffers behind the new gates now switch only when their gate
+is open, and the hold buffers (2,936 at the top level against 2,119).
+
+By fix, against its estimate
+----------------------------
+
+Each fix's saving is the 1.0 power of the rows it answers less their 1.1 power. The estimate is the one
+made from the 1.0 access counts before the RTL changed (``runs/power-1.0.rst``, Candidates).
+
+================================================  ===============  ===============  ======  ========
+Fix                                               1.0 rows, mW     1.1 rows, mW     Saving  Estimate
+================================================  ===============  ===============  ======  ========
+Gates on the four first-path RAMs                 12.625           1.121            11.50   11.42
+Gates on the two session record RAMs              6.310            0.359            5.95    5.91
+Gate on the report FIFO write port                4.446            1.436            3.01    2.99
+Gate on the ingress FIFO read port                4.886            2.423            2.46    2.44
+Gate on the weight RAM                            3.172            0.773            2.40    2.38
+Gates on the session pending tables               4.280            0.187            4.09    4.27
+Total                                                                               29.41   29.41
+================================================  ===============  ===============  ======  ========
+
+The SRAM rows are the macro instances, whose power follows their pin edges: a gated first-path RAM sees
+1,105 edges in the workload, its 1,052 accesses and 53 in reset, and draws 0.280 mW, of which 0.129 mW is
+leakage. The table rows are the tables' registers and their leaf clock cells; the gates themselves, the
+tap buffers and the SRAM gates' buffers sit in the clock network row (27 ICGs from 0.39 to 1.61 uW, the
+``sram_clock_*`` buffers and taps up to 22.2 uW each). The other 0.1 mW of the 29.52 mW difference lies
+in the rest of the clock tree and the hold buffers, whose count differs between the two layouts.
+
+What is left
+------------
+
+The largest groups that still idle on the workload are the time base's control registers (5.2 mW at
+most, active in 0.88% of cycles), the report FIFO's read port and the ingress FIFO's write port (1.26 and
+1.14 mW, kept ungated for their clock lead), and the second gate on IFFT stage 1's banks (2.7 mW, not
+planned). None is needed for the target.

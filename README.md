@@ -20,34 +20,45 @@ decided something has its record in `runs/`.
 Release 1.0 is commit 4dd4163, and it is signed off. `make signoff` in a fresh clone of that commit with
 an empty build folder ended `SIGNOFF PASS` in func and shift at SS, TT and FF (28 checks passed), every
 own script passed, and the hand-off views were built (`runs/release-1.0.rst`). `signoff run --release` on
-that build, with its `runs/signoff.csv` committed, passed too (29 checks, the record included). The RTL
-is frozen at commit 7660eae: the frozen RTL of 7e3b1c9 plus one change, justified by the first full
-pass's setup miss, that takes the software request into core_clk before it steers the session record. The
-figures below come from that run.
+that build, with its `runs/signoff.csv` committed, passed too (29 checks, the record included). Its RTL
+is frozen at commit 7660eae. It stays buildable: `git checkout 4dd4163` and `make signoff` rebuild it
+with the scripts of that commit.
 
-| Target (the specification's) | Measured | Source |
-|---|---|---|
-| Setup at SS, TT and FF, both modes | met; func +3.6 ps at SS | signoff slack |
-| Hold at SS, TT and FF, both modes | met; +0.4 ps at FF (`fab_req_in[27]`, func and shift), +14.4 and +4.5 ps at TT, +28.5 and +11.5 ps at SS | signoff slack |
-| Hold buffers under 10% of cell area | 3,624 buffers, 1.49% of logic-cell area | tools/check_cells.py |
-| Skew 80 ps per domain, SRAM pins included | core_clk 65.0 ps at SS, 49.1 at FF; ctl, phy, mac, fab 27.8, 28.2, 31.8, 59.4 at SS | tools/check_clock.py |
-| core_clk against ctl_clk, 80 ps | ctl_clk +5.1 ps at SS, -7.7 at FF | tools/check_clock.py |
-| Insertion delay 350 ps | core_clk 289.7 ps at SS; others 111 to 267 | tools/check_clock.py |
-| SRAM clock pins 0 to 40 ps ahead at SS | core_clk +4.2 (`u_firstpath/g_ram[2]`) to +22.7 ps; phy +16.2; mac +27.1 | tools/check_clock.py |
-| Through-bus port registers within 50 ps of their mean | 31.9 ps at SS, 18.1 at FF (sign-off: 29.3 ps) | tools/check_clock.py, signoff clocks |
-| SLVT at most 28% of cells | 27.59% of logic cells | tools/check_cells.py |
-| Static IR drop 3% per rail, 4 mW per SRAM | VDD 2.24% (15.7 mV), VSS 1.40% (9.8 mV), at 147.6 mW | signoff ir, power |
-| DRC, LVS | no judged DRC marker (76,633 in rule classes that stock blocks also break); LVS passes | signoff drc, lvs |
-| Routing | 0 router violations, 771,839 um of wire; the sign-off routing check passes | signoff routing |
-| Slew, capacitance, clock slew | no pin over (worst 285.1 ps at SS, limit 320); clock slew 54.4 ps at TT (limit 60) | signoff electrical, clocks |
-| 24 scan chains within 5% | 24 chains of 662 to 663 flops, spread 0.15%, 4 lockup latches | tools/check_scan_chains.py |
-| Scan shift through every chain | 24 chains pass on the routed netlist; the copy with one chain cut fails | tools/scan_sim.py |
-| No control output unknown after reset | 9 control outputs known after reset on the routed netlist, `mac_rpt_last` among them | tools/reset_sim.py |
-| Last tone out of ingress to last report word, 1,300 cycles | 755 (an upper bound, measured at the ports) | signoff bench |
-| One received frame at the PHY's maximum rate, 2,100 cycles | 2,057 | signoff bench, `workload` |
-| Outline, die area at most 46,600 um2 | 273.024 x 170.64 um, 46,588.8 um2; 55.9% of the core used | config, tools/check_cells.py |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff mutants |
-| Coverage, 90% of lines and branches | 97.9% of lines, 96.4% of branches | signoff coverage |
+Release 1.1 takes the block's power down at the same function, ports, timing targets and outline, to at
+most 132 mW on the workload at TT against 147.59 mW for 1.0 (`runs/power-1.0.rst`, and the
+specification's Power section). Its RTL is frozen at commit c2f0ee6: clock gates on the six idle core_clk
+SRAM clock ports and on the session unit's two pending tables. The first layout of that RTL
+(`runs/power-run-1.rst`) draws 118.1 mW, with setup and hold met in func and shift at SS, TT and FF, but
+it is not signed off: the sign-off command ended `SIGNOFF FAIL` on a stale scan_out crossing entry, 17 slew
+pins at FF and the record, and two own targets (one SRAM lead, the SLVT share) were missed. Release 1.1
+is therefore not made yet, and 1.0 is the signed-off design. The limits are the specification's, and the
+power target is release 1.1's.
+
+| Target | Release 1.0 (4dd4163) | 1.1, first layout run (c2f0ee6) | Source |
+|---|---|---|---|
+| Power on the workload at TT, at most 132 mW (release 1.1's target) | 147.59 mW | 118.07 mW | signoff power |
+| Setup at SS, TT and FF, both modes | met; func +3.6 ps at SS | met; func +5.2 ps at SS | signoff slack |
+| Hold at SS, TT and FF, both modes | met; +0.4 ps at FF (`fab_req_in[27]`) | met; +2.7 ps at FF in func, +1.4 in shift | signoff slack |
+| Hold buffers under 10% of cell area | 3,624, 1.49% | 4,567, 1.88% | tools/check_cells.py |
+| Skew 80 ps per domain, SRAM pins included | core_clk 65.0 ps at SS, 49.1 at FF | core_clk 77.1 ps at SS, 56.1 at FF | tools/check_clock.py |
+| core_clk against ctl_clk, 80 ps | ctl_clk +5.1 ps at SS | ctl_clk +3.0 ps at SS | tools/check_clock.py |
+| Insertion delay 350 ps | core_clk 289.7 ps at SS | core_clk 298.3 ps at SS | tools/check_clock.py |
+| SRAM clock pins 0 to 40 ps ahead at SS | +4.2 to +27.1 ps | **missed**: IFFT stage 2's register file -5.0 ps; gated macros +8.9 to +28.7 ps | tools/check_clock.py |
+| Through-bus port registers within 50 ps of their mean | 31.9 ps at SS | 34.0 ps at SS | tools/check_clock.py |
+| SLVT at most 28% of cells | 27.59% | **missed**: 29.74% | tools/check_cells.py |
+| Static IR drop 3% per rail, 4 mW per SRAM | VDD 2.24% (15.7 mV) | 1.47% (10.3 mV) | signoff ir |
+| DRC, LVS | no judged DRC marker; LVS passes | no judged DRC marker; LVS passes | signoff drc, lvs |
+| Routing | 0 router violations, 771,839 um | 0 router violations, 775,063 um | signoff routing |
+| Slew, capacitance, clock slew | no pin over (worst 285.1 ps); clock slew 54.4 ps at TT | **missed**: 17 pins of one net at 328.1 ps at FF (limit 320); clock slew 49.7 ps | signoff electrical, clocks |
+| Clock-domain crossings | pass | **missed**: the scan_out entry named a flop that no longer ends chain 21; passes with the renewed entry | signoff crossings |
+| 24 scan chains within 5% | 662 to 663 flops, 4 lockup latches | 662 to 663 flops, 4 lockup latches | tools/check_scan_chains.py |
+| Scan shift through every chain | 24 chains pass | 24 chains pass | tools/scan_sim.py |
+| No control output unknown after reset | 9 known after reset | 9 known after reset | tools/reset_sim.py |
+| Last tone out of ingress to last report word, 1,300 cycles | 755 | 755 | signoff bench |
+| One received frame at the PHY's maximum rate, 2,100 cycles | 2,057 | 2,057 | signoff bench, `workload` |
+| Outline, die area at most 46,600 um2 | 46,588.8 um2; 55.9% used | 46,588.8 um2; 55.8% used | config, tools/check_cells.py |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | signoff mutants |
+| Coverage, 90% of lines and branches | 97.9%, 96.4% | 97.9%, 96.4% | signoff coverage |
 
 The cell count is 127,045 at synthesis against the plan's 48,000; the specification's Budgets, Outline
 gives the count by unit and why the IFFT keeps 512 points.
@@ -78,27 +89,36 @@ sign-off 25 min at 14 jobs, and the own checks and hand-off views 33 min.
 
 Closed:
 - Full-size RTL of every unit, its specification, interface specification, integration notes and review
-  tables in `doc/`, frozen at 7660eae.
+  tables in `doc/`. Release 1.0's RTL is frozen at 7660eae, release 1.1's at c2f0ee6.
 - Bit-accurate Python reference model (`model/`) that writes the bench's cases (`tests/cases/`).
-- Top-level bench with eleven runs that passes on the RTL and, under `signoff gatesim`, on the synthesized
-  and routed netlists; mutants 29 of 30 and 20 of 20, the last survivor (the weight RAM enable stuck
-  high) answered by a k-induction proof in `tests/cases/proofs`; coverage 97.9% and 96.4%.
+- Top-level bench with eleven runs, locked from release 1.0 on, that passes on the 1.1 RTL and, under
+  `signoff gatesim`, on the synthesized and routed netlists of the first 1.1 layout; mutants 28 of 30 and
+  20 of 20. Survivor 26 (the weight RAM enable stuck high) has the k-induction proof in
+  `tests/cases/proofs`; survivor 15 (the report FIFO's write gate stuck open, which changes only power) is
+  caught by `tools/power/sram_access.sh`, which counts each gated port's edges against its accesses and
+  fails on a copy with that gate stuck open. Coverage 97.9% and 96.4%.
 - Constraints by mode, with a reason above every exception and the proofs of those inside one clock in
   `doc/signoff.rst`.
-- Sign-off: `SIGNOFF PASS` in func and shift at SS, TT and FF from a clean checkout (release 1.0), with
-  an empty `signoff/pending`.
-- Every own target: clock skew, insertion, core_clk against ctl_clk, SRAM lead, fab port registers,
-  hold-buffer area, SLVT share, 24 chains, and the scan shift and reset simulations of the routed netlist.
-- Hand-off views with their read-backs and broken-copy tests (`make handoff`), and the hold report by
-  mode and corner (`runs/hold-report.rst`), from the release run.
-- CI: `.ci/run` passed whole at commit 4dd4163 with an empty HOME, in 1,816 s.
+- Release 1.0: `SIGNOFF PASS` in func and shift at SS, TT and FF from a clean checkout, every own target,
+  the hand-off views and the hold report (`runs/release-1.0.rst`, `runs/hold-report.rst`).
+- Power of release 1.1: the 1.0 breakdown and access shares (`runs/power-1.0.rst`), the Power section of
+  the specification and its review (findings 30 to 34), the RTL, and 118.07 mW in the first 1.1 layout
+  against the 132 mW target, each fix within 0.2 mW of its estimate (`runs/power-1.1.rst`).
+- CI: `.ci/run` passed whole at commit 4dd4163 with an empty HOME, in 1,816 s. Its steps were run one by
+  one on the 1.1 RTL (bench, mutants, proofs, placement, early sign-off, floorplan and constraint checks)
+  and passed; the whole `.ci/run` was not run on this commit.
 
-Open:
-- Hold at FF keeps under 1 ps at the worst through-bus inputs and on the band's scan link from
-  `req_stage[35]` to `req_stage[39]` (+0.4 ps). It is met, with no margin left for a different
-  extraction. The tree change that would give it margin (hanging the stage-1 flops on a nearer fab_clk
-  leaf) was not made; the last 0.3 ps came from the ECO, which takes a capture register one threshold
-  flavour faster.
+Open (listed in `tb/pending`):
+- Release 1.1 is not signed off. The first 1.1 layout ended `SIGNOFF FAIL`: the scan_out crossing entry
+  named a flop that no longer ends chain 21 (renewed in `signoff/ftm.toml`, after which the crossings
+  check passes on that build), 17 pins of one session net
+  at 328.1 ps of slew at FF, where the ECO's slew round reads SS only, and the record, which holds 1.0's
+  power until the release run records 1.1's.
+- Own targets missed in that layout: IFFT stage 2's register file at -5.0 ps of clock lead (the hang
+  never offers a stage gate's own output net), and 29.74% SLVT against 28% (synthesis chose more SLVT
+  than for the 1.0 RTL; the ECO is to take cells with setup margin one flavour slower).
+- The clean-checkout `make signoff` of 1.1, `signoff run --release`, `runs/release-1.1.rst`, the hold
+  report and the hand-off views of 1.1 are not made yet.
 - The SRAMs have typical-only timing views and no layout, so timing through them, their power and the IR
   drop are estimates.
 - CI runs for about 30 minutes against its aim of 20; placement takes most of it.
