@@ -850,7 +850,8 @@ Clock trees
 -----------
 
 Each clock has its own tree from its pin, built after placement with SLVT buffers (BUFx16f at the root,
-BUFx12 below) and wires estimated on M5. core_clk has 6,340 free sinks and 16 clock gates. Its tree has
+BUFx12 below) and wires estimated on M5. At 1.0 core_clk has 6,340 free sinks and 16 clock gates, and 1.1
+adds the two pending-table gates and nine SRAM gates (Power, Gates in the clock tree). Its tree has
 six H-tree levels above the leaves and at least seven buffers from the pin to a register, which gives a
 mean arrival of about 280 ps and a latest of about 360 ps at SS from the pin in the west half of the
 north edge. The clock gates hang on taps of the register tree chosen by arrival, so that each gated
@@ -886,9 +887,14 @@ A capture register still short of the hold margin then goes one flavour faster, 
 included, because a faster register has a shorter hold time (SDFHx1 from LVT to SLVT gains 2.4 ps at D
 at FF). The swap stands where it raises the worst hold over the register's inputs and the paths through
 its outputs, and a register that it drives goes faster with it where that link would otherwise fall.
-Last, the driver of a net with a pin over 95% of the 320 ps slew limit goes one flavour faster where the
-hold margin stays. The flavours share outline and pins, so no wire changes. Slew and capacitance repair
-at global route keeps 10% under the limits for the same reason.
+Then SLVT cells with at least 40 ps of setup slack go to LVT, most slack first, until SLVT is 27% of
+the logic cells, within the 28% that the requirements allow; a recovered cell goes back where a path
+through it falls under 20 ps of setup slack or the net it drives passes 90% of the slew limit at either
+corner. Registers, band cells and the clock tree keep their flavour here. Last, the driver of a net with
+a pin over 95% of the 320 ps slew limit at either corner goes one flavour faster where the hold margin
+stays. The flavours share outline and pins, so no wire changes. Slew repair at global route keeps 20%
+under the limit and capacitance repair 10%, for the same reason: with 10% for slew, one session net
+read 328.1 ps at FF in sign-off in the first 1.1 layout, behind a driver with no faster flavour.
 
 
 Budgets

@@ -80,6 +80,12 @@ export HOLD_SLACK_MARGIN = 10
 export FTM_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
 # The routed-database ECO's hold target in ps, for the difference between its extraction and sign-off's
 export FTM_ECO_HOLD_MARGIN = 4
+# SLVT recovery in the routed-database ECO: SLVT cells with this much setup slack (ps) go to LVT until
+# this share of the logic cells is SLVT (the specification allows 28%); a path through a recovered cell
+# keeps the given setup slack (ps)
+export FTM_ECO_SLVT_SHARE = 0.27
+export FTM_ECO_SLVT_SLACK = 40
+export FTM_ECO_SLVT_KEEP  = 20
 
 # Fill
 # The band's hard blockages go before filler placement, so that its rows get fillers and their wells taps

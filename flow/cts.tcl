@@ -496,11 +496,13 @@ proc ftm_hang_sram_clocks {} {
       }
     }
   }
-  # A macro that still leads by less than 8 ps (routing moved such a lead by up to 2 ps) lacks the
-  # buffer's own delay, about 20 ps at SS, on a tree with no earlier branch to take: phy_clk's two
-  # levels, or a first-path RAM whose best branch came late. Its pins then hang straight on the
-  # buffer's branch, and the buffer goes, if that brings the lead to 8 ps or more and nearer 20 ps;
-  # otherwise the buffer stays and the branches near the target are each tried (ftm_sram_search).
+  # A macro that still leads by less than 12 ps lacks the buffer's own delay, about 20 ps at SS, on a
+  # tree with no earlier branch to take: phy_clk's two levels, or a first-path RAM whose best branch came
+  # late. Routing moved such a lead by up to 7 ps (IFFT stage 2's register file, from 1.9 ps at the tree
+  # stage to -5.0 ps in the first 1.1 layout), hence 12 ps and not the 8 ps of release 1.0. Its pins then
+  # hang straight on the buffer's branch, and the buffer goes, if that brings the lead to 12 ps or more
+  # and nearer 20 ps; otherwise the buffer stays and the branches near the target, and those above its
+  # own, are each tried (ftm_sram_search).
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set short {}
@@ -516,7 +518,7 @@ proc ftm_hang_sram_clocks {} {
       dict set means $clock_name [ftm_sram_mean $clock_name]
     }
     set lead [expr {[dict get $means $clock_name] - [ftm_arrival $first max]}]
-    if {$lead < 8} {
+    if {$lead < 12} {
       dict set short $key $lead
     }
   }
@@ -537,7 +539,7 @@ proc ftm_hang_sram_clocks {} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set straight [expr {[ftm_sram_mean $clock_name] - [ftm_arrival $first max]}]
-    if {$straight >= 8 && abs($straight - 20) < abs($lead - 20)} {
+    if {$straight >= 12 && abs($straight - 20) < abs($lead - 20)} {
       puts [format "SRAM %s: %.1f ps ahead behind %s, %.1f ps hung straight on %s; buffer removed" \
         $inst_name $lead [$buffer getName] $straight [$branch getName]]
       [$buffer findITerm A] disconnect
@@ -631,12 +633,17 @@ proc ftm_sram_search {inst pins input root_name clock_name count} {
     lappend ranked [list [expr {abs($arrival + 0.1 * $distance - $target) + 0.2 * $distance}] $net $load_inst]
   }
   set candidates [list [list [$tip getNet] [ftm_sram_site [$tip getInst]]]]
+  foreach entry [ftm_sram_ancestors [$tip getNet] $root_name $gated 3] {
+    lassign $entry net load_inst
+    lappend candidates [list $net [ftm_sram_site $load_inst]]
+  }
+  set limit [expr {[llength $candidates] - 1 + $count}]
   foreach entry [lsort -real -index 0 $ranked] {
     lassign $entry cost net load_inst
     if {[lsearch -exact -index 0 $candidates $net] < 0} {
       lappend candidates [list $net [ftm_sram_site $load_inst]]
     }
-    if {[llength $candidates] > $count} {
+    if {[llength $candidates] > $limit} {
       break
     }
   }
@@ -656,6 +663,35 @@ proc ftm_sram_search {inst pins input root_name clock_name count} {
   puts [format "SRAM %s: %d branches tried, %.1f ps ahead behind %s on %s" [$inst getName] \
     [llength $candidates] $lead [[[ftm_sram_tip $input] getInst] getName] [$net getName]]
   return $lead
+}
+
+# Branches above an SRAM's branch, nearest first, each with the tree buffer below it, for the search
+# The search ranks branches by their nearest load, and a far branch pays for its distance, so a macro whose
+# nearby branches all come late is never offered the one above its own: in the first 1.1 layout IFFT stage
+# 2's register file, behind its stage gate, found no branch early enough among the eight nearest and led
+# by 1.9 ps at the tree stage and -5.0 ps after routing. The nets above the macro's branch, through the
+# tree's buffers up to the top of its tree, are tried as well, each measured like the rest. The top of an
+# ungated macro's tree is its gate's output; a gated macro may go up to the clock's own input net.
+proc ftm_sram_ancestors {net root_name gated levels} {
+  set nets {}
+  while {[llength $nets] < $levels && $net ne "NULL" && [$net getName] ne $root_name} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_tap_* [$inst getName]]
+        || [string match sram_clock_* [$inst getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || ([$net getFirstOutput] eq "NULL" && !$gated)} {
+      break
+    }
+    # the buffer walked through is a load of the net above, where a gate's tap stands
+    lappend nets [list $net $inst]
+  }
+  return $nets
 }
 
 # SRAM clock path onto a branch

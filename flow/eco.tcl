@@ -375,16 +375,116 @@ set swapped [ftm_faster_registers $hold_margin]
 incr swaps $swapped
 ftm_eco_report "capture registers, $swapped faster"
 
+# SLVT recovery: the specification holds SLVT to 28% of the logic cells (Physical design, Threshold
+# voltages). The first 1.1 layout ended at 29.74%: synthesis of the 1.1 RTL mapped 36.0% of its cells to
+# SLVT against 33.5% for 1.0's, and no stage took any back. Here SLVT cells whose worst setup slack
+# (both corners) is at least FTM_ECO_SLVT_SLACK ps go to LVT, most slack first, until the share is
+# FTM_ECO_SLVT_SHARE; a slower cell only adds to hold. Registers keep their flavour (a slower one has a
+# longer hold time), and so do band cells and the clock tree. After each batch a recovered cell on a
+# path now under FTM_ECO_SLVT_KEEP ps of setup slack, or driving a net over 90% of the 320 ps slew limit
+# at either corner, goes back to SLVT.
+proc ftm_logic_cell {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW}
+    && [regexp {_ASAP7_75t_(L|R|SL|SRAM)$} [$master getName]]}]
+}
+
+proc ftm_slvt_count {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[ftm_logic_cell $inst]} {
+      incr cells
+      if {[string match *_SL [[$inst getMaster] getName]]} {
+        incr slvt
+      }
+    }
+  }
+  return [list $slvt $cells]
+}
+
+proc ftm_slvt_recover {share min_slack keep batch} {
+  lassign [ftm_slvt_count] slvt cells
+  set need [expr {$slvt - int(floor($share * $cells))}]
+  puts [format "ECO SLVT: %d of %d logic cells (%.2f%%), %d to recover for %.1f%%" $slvt $cells \
+    [expr {100.0 * $slvt / $cells}] [expr {max($need, 0)}] [expr {100.0 * $share}]]
+  if {$need <= 0} {
+    return 0
+  }
+  sta::worst_slack_cmd max
+  set ranked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] || [ftm_is_register $inst] || ![string match *_SL [[$inst getMaster] getName]]} {
+      continue
+    }
+    set master [ftm_flavour $inst -1]
+    if {$master eq ""} {
+      continue
+    }
+    set slack [ftm_setup_through $inst]
+    if {$slack >= $min_slack && $slack < 1e29} {
+      lappend ranked [list $slack $inst $master]
+    }
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  puts "ECO SLVT: [llength $ranked] SLVT cells with $min_slack ps of setup slack or more"
+  set recovered {}
+  set position 0
+  while {[dict size $recovered] < $need && $position < [llength $ranked]} {
+    set count [expr {min($batch, $need - [dict size $recovered])}]
+    foreach entry [lrange $ranked $position [expr {$position + $count - 1}]] {
+      lassign $entry slack inst master
+      dict set recovered $inst [$inst getMaster]
+      $inst swapMaster $master
+    }
+    incr position $count
+    # back to SLVT: recovered cells on paths under the kept slack, and recovered drivers over the slew bar
+    for {set pass 0} {$pass < 4} {incr pass} {
+      set back {}
+      foreach path [ftm_eco_paths max $keep] {
+        foreach inst [ftm_path_cells $path] {
+          if {[dict exists $recovered $inst] && [lsearch -exact $back $inst] < 0} {
+            lappend back $inst
+          }
+        }
+      }
+      foreach inst [ftm_slew_drivers] {
+        if {[dict exists $recovered $inst] && [lsearch -exact $back $inst] < 0} {
+          lappend back $inst
+        }
+      }
+      if {![llength $back]} {
+        break
+      }
+      foreach inst $back {
+        $inst swapMaster [dict get $recovered $inst]
+        dict unset recovered $inst
+      }
+      puts "ECO SLVT: [llength $back] cells back to SLVT"
+    }
+  }
+  lassign [ftm_slvt_count] slvt cells
+  puts [format "ECO SLVT: %d cells to LVT, %d of %d logic cells SLVT (%.2f%%)" [dict size $recovered] \
+    $slvt $cells [expr {100.0 * $slvt / $cells}]]
+  return [dict size $recovered]
+}
+
 # Slew: the driver of a net with a pin over 95% of the 320 ps limit goes one flavour faster, where hold
 # through it stays above the hold margin. The global-route repair judges slew on its own estimate: on the fourth closure
 # run the sign-off command read four pins over the limit at SS (up to 338.8 ps, RVT drivers of 30 um
 # nets), which this view had not repaired.
 
-proc ftm_slew_drivers {} {
+# Each scene (corner) is read on its own and the drivers are joined, so that a net over the bar at FF
+# alone counts too.
+proc ftm_slew_drivers {{scene ""}} {
   set block [ord::get_db_block]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
+  set scenes [expr {$scene eq "" ? [sta::scenes] : [list $scene]}]
+  set text ""
+  foreach name $scenes {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $name
+    append text [sta::redirect_string_end] \n
+  }
   set drivers {}
   foreach line [split $text \n] {
     if {[llength $line] < 5 || [lindex $line end] ne "(VIOLATED)"} {
@@ -406,6 +506,11 @@ proc ftm_slew_drivers {} {
   }
   return $drivers
 }
+
+set_max_transition [expr {0.9 * 320}] [current_design]
+set recovered [ftm_slvt_recover $::env(FTM_ECO_SLVT_SHARE) $::env(FTM_ECO_SLVT_SLACK) $::env(FTM_ECO_SLVT_KEEP) 400]
+incr swaps $recovered
+ftm_eco_report "SLVT recovery, $recovered cells to LVT"
 
 set_max_transition [expr {0.95 * 320}] [current_design]
 for {set round 0} {$round < 2} {incr round} {

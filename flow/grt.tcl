@@ -1,7 +1,12 @@
-# Slew and capacitance repair at global route keeps 10% under the limits: on the fourth closure run the
-# sign-off command's own extraction read four pins over the 320 ps slew limit at SS (up to 338.8 ps,
-# u_session/_12544_ into _12545_, and scan_in_1_near/A at 320.8) that this stage's repair had left under it.
-set ::env(SLEW_MARGIN) 10
+# Slew and capacitance repair at global route keeps under the limits by a margin: on the fourth closure
+# run the sign-off command's own extraction read four pins over the 320 ps slew limit at SS (up to 338.8
+# ps, u_session/_12544_ into _12545_, and scan_in_1_near/A at 320.8) that this stage's repair had left
+# under it at a margin of 10%. In the first 1.1 layout, with the same margin, one session net (a BUFx2,
+# already SLVT, into 17 pins, u_session/_13544_/C among them) read 304.8 ps at SS and 328.1 ps at FF in
+# sign-off, and the routed-database ECO, which only swaps flavours, had no faster cell to give it. Slew
+# now keeps 20% under the limit (256 ps), so that such a driver is sized or buffered while cells can
+# still move.
+set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 10
 
 # Timing repair: setup first, then hold with the IFFT multipliers and the through-bus band held
