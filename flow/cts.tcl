@@ -558,7 +558,7 @@ proc ftm_hang_sram_clocks {} {
     }
   }
 
-  # Gated macros outside 8 to 32 ps
+  # Gated macros outside 10 to 38 ps
   # A gated macro never hangs straight, since its gate would then drive the macro pins, so one outside
   # that range goes to the branch search. Each search adds a little load to the branch it takes and can
   # move the macros hung below that branch, so the gated macros are measured again after each round.
@@ -578,7 +578,7 @@ proc ftm_hang_sram_clocks {} {
         dict set means $clock_name [ftm_sram_mean $clock_name]
       }
       set lead [expr {[dict get $means $clock_name] - [ftm_arrival $first max]}]
-      if {$lead < 8 || $lead > 32} {
+      if {$lead < 10 || $lead > 38} {
         dict set search $key $lead
       }
     }
@@ -654,7 +654,7 @@ proc ftm_sram_search {inst pins input root_name clock_name count} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set lead [expr {[ftm_sram_mean $clock_name] - [ftm_arrival $first max]}]
-    if {$best eq "" || abs($lead - 20) < abs([lindex $best 0] - 20)} {
+    if {$best eq "" || [ftm_sram_lead_cost $lead] < [ftm_sram_lead_cost [lindex $best 0]]} {
       set best [list $lead $net $site]
     }
   }
@@ -663,6 +663,20 @@ proc ftm_sram_search {inst pins input root_name clock_name count} {
   puts [format "SRAM %s: %d branches tried, %.1f ps ahead behind %s on %s" [$inst getName] \
     [llength $candidates] $lead [[[ftm_sram_tip $input] getInst] getName] [$net getName]]
   return $lead
+}
+
+# Cost of a measured lead at the tree stage
+# Routing lowered leads by up to 7 ps: IFFT stage 2's register file went from 1.9 ps at the tree stage to
+# -5.0 ps in the first 1.1 layout, and the gated macros from 9.2 to 32.2 ps to 8.9 to 28.7 ps. A lead of
+# 10 to 38 ps therefore stays inside 0 to 40 after routing, and any lead in that window is preferred to
+# one outside it, nearest 20 ps first: in the second 1.1 tree the search put that register file at 5.2 ps,
+# nearer 20 ps than any branch above it, which all led by more than 34.8 ps.
+proc ftm_sram_lead_cost {lead} {
+  set cost [expr {abs($lead - 20)}]
+  if {$lead < 10 || $lead > 38} {
+    set cost [expr {$cost + 100}]
+  }
+  return $cost
 }
 
 # Branches above an SRAM's branch, nearest first, each with the tree buffer below it, for the search
