@@ -317,3 +317,16 @@ arrival query at SS and FF) and ran no bench or flow.
      - Figures corrected, and the saving of each gate estimated from the access counts of the workload
        (Dalaman-FTM run records, Power at release 1.0)
      - signoff power on the 1.1 layout
+   * - 35
+     - An IFFT register file behind its stage gate finds no branch for a 0 to 40 ps lead
+     - Serious
+     - The stage gates' trees are two or three levels deep. A register file's buffer hung on the level
+       of its stage's registers comes a few ps late or early, and one level up more than 30 ps earlier.
+       In the first 1.1 layout IFFT stage 2's register file led by 1.9 ps at the tree stage and -5.0 ps
+       after routing; in the second 1.1 tree, with the branches above its own searched too, stage 2's led
+       by 5.0 ps and stage 1's two banks by 7.4 and 8.1 ps. The same search left the gated weight RAM at
+       8.4 ps.
+     - Open. The fix to make: a copy of the stage gate at each IFFT register file, with the gate's
+       enable and test enable, hung by measured lead as an SRAM gate is (the SRAM gates came out at 11.4
+       to 30.4 ps in the same tree)
+     - tools/check_clock.py (SRAM lead at SS)

@@ -30,9 +30,14 @@ specification's Power section). Its RTL is frozen at commit c2f0ee6: clock gates
 SRAM clock ports and on the session unit's two pending tables. The first layout of that RTL
 (`runs/power-run-1.rst`) draws 118.1 mW, with setup and hold met in func and shift at SS, TT and FF, but
 it is not signed off: the sign-off command ended `SIGNOFF FAIL` on a stale scan_out crossing entry, 17 slew
-pins at FF and the record, and two own targets (one SRAM lead, the SLVT share) were missed. Release 1.1
-is therefore not made yet, and 1.0 is the signed-off design. The limits are the specification's, and the
-power target is release 1.1's.
+pins at FF and the record, and two own targets (one SRAM lead, the SLVT share) were missed. The flow
+fixes for those (commits 19ee7e2 and 62401b6: a wider SRAM branch search, SLVT recovery and slew read at
+each corner in the routed-database ECO, slew repair 20% under the limit at global route) are in the
+second 1.1 run (`runs/power-run-2.rst`), a `make signoff` in a fresh clone of 62401b6. Its tree stage
+leaves IFFT stage 2's register file 5.0 ps ahead at SS and three more macros under 10 ps, so the SRAM
+lead is expected to be missed again after routing; the SLVT recovery took the global-route database of
+the same placement from 29.80% to 27.00% in a trial. Release 1.1 is therefore not made yet, and 1.0 is
+the signed-off design. The limits are the specification's, and the power target is release 1.1's.
 
 | Target | Release 1.0 (4dd4163) | 1.1, first layout run (c2f0ee6) | Source |
 |---|---|---|---|
@@ -104,21 +109,25 @@ Closed:
 - Power of release 1.1: the 1.0 breakdown and access shares (`runs/power-1.0.rst`), the Power section of
   the specification and its review (findings 30 to 34), the RTL, and 118.07 mW in the first 1.1 layout
   against the 132 mW target, each fix within 0.2 mW of its estimate (`runs/power-1.1.rst`).
-- CI: `.ci/run` passed whole at commit 4dd4163 with an empty HOME, in 1,816 s. Its steps were run one by
-  one on the 1.1 RTL (bench, mutants, proofs, placement, early sign-off, floorplan and constraint checks)
-  and passed; the whole `.ci/run` was not run on this commit.
+- CI: `.ci/run` passed whole in a fresh clone of commit 9c22953 (the 1.1 RTL) with an empty HOME: 9
+  passed, 0 failed, in about 29 minutes. The commits since change the flow after placement, the pending
+  list, the specification and `runs/`; the whole `.ci/run` was not run again on them.
 
 Open (listed in `tb/pending`):
-- Release 1.1 is not signed off. The first 1.1 layout ended `SIGNOFF FAIL`: the scan_out crossing entry
-  named a flop that no longer ends chain 21 (renewed in `signoff/ftm.toml`, after which the crossings
-  check passes on that build), 17 pins of one session net
-  at 328.1 ps of slew at FF, where the ECO's slew round reads SS only, and the record, which holds 1.0's
-  power until the release run records 1.1's.
-- Own targets missed in that layout: IFFT stage 2's register file at -5.0 ps of clock lead (the hang
-  never offers a stage gate's own output net), and 29.74% SLVT against 28% (synthesis chose more SLVT
-  than for the 1.0 RTL; the ECO is to take cells with setup margin one flavour slower).
-- The clean-checkout `make signoff` of 1.1, `signoff run --release`, `runs/release-1.1.rst`, the hold
-  report and the hand-off views of 1.1 are not made yet.
+- Release 1.1 is not signed off. The first 1.1 layout ended `SIGNOFF FAIL` on the scan_out crossing
+  entry (renewed since), 17 pins of one session net at 328.1 ps of slew at FF, and the record. The flow
+  now repairs slew 20% under the limit at global route and the ECO reads slew at each corner; the second
+  run's sign-off had not ended when this README was written.
+- SRAM clock lead: in the second run's tree stage IFFT stage 2's register file leads by 5.0 ps at SS,
+  stage 1's two banks by 7.4 and 8.1 ps and the weight RAM by 8.4 ps, and routing lowered such a lead by
+  up to 7 ps in the first layout (-5.0 ps there). The branch search found no branch between 10 and 38
+  ps for them: on the stage gates' shallow trees one level up is more than 30 ps earlier. The fix to
+  make is a copy of the stage gate at each IFFT register file, hung by measured lead as the SRAM gates
+  are (those came out at 11.4 to 30.4 ps).
+- SLVT share: 29.74% in the first layout; the ECO's recovery to 27% is in the second run and took the
+  global-route database from 29.80% to 27.00% in a trial, with no cell sent back.
+- The clean-checkout `make signoff` of 1.1 to `SIGNOFF PASS`, `signoff run --release`,
+  `runs/release-1.1.rst`, the hold report and the hand-off views of 1.1 are not made yet.
 - The SRAMs have typical-only timing views and no layout, so timing through them, their power and the IR
   drop are estimates.
 - CI runs for about 30 minutes against its aim of 20; placement takes most of it.
