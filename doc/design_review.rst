@@ -326,7 +326,8 @@ arrival query at SS and FF) and ran no bench or flow.
        after routing; in the second 1.1 tree, with the branches above its own searched too, stage 2's led
        by 5.0 ps and stage 1's two banks by 7.4 and 8.1 ps. The same search left the gated weight RAM at
        8.4 ps.
-     - Open. The fix to make: a copy of the stage gate at each IFFT register file, with the gate's
-       enable and test enable, hung by measured lead as an SRAM gate is (the SRAM gates came out at 11.4
-       to 30.4 ps in the same tree)
+     - The branch search tries each branch that leads by more than 38 ps once more behind a pad
+       buffer (BUFx12) at the branch. In a search session on the finished tree database of the second
+       1.1 run it took stage 2's register file from -5.0 to 22.3 ps, one level up behind a pad. Not yet
+       tried in a whole tree stage, so the finding stays open until a routed run's check passes.
      - tools/check_clock.py (SRAM lead at SS)

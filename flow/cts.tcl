@@ -622,6 +622,7 @@ proc ftm_sram_search {inst pins input root_name clock_name count} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set mean [ftm_sram_mean $clock_name]
+  ftm_sram_unpad [ftm_sram_tip $input]
   set tip [ftm_sram_tip $input]
   set stub [expr {[ftm_arrival $first max] - [ftm_arrival $tip max]}]
   set target [expr {$mean - 20 - $stub}]
@@ -650,19 +651,78 @@ proc ftm_sram_search {inst pins input root_name clock_name count} {
   set best ""
   foreach candidate $candidates {
     lassign $candidate net site
+    ftm_sram_unpad [ftm_sram_tip $input]
     ftm_sram_hang $input $net $site
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set lead [expr {[ftm_sram_mean $clock_name] - [ftm_arrival $first max]}]
     if {$best eq "" || [ftm_sram_lead_cost $lead] < [ftm_sram_lead_cost [lindex $best 0]]} {
-      set best [list $lead $net $site]
+      set best [list $lead $net $site 0]
+    }
+    # a branch that comes too early is tried again behind a pad buffer
+    if {$lead > 38} {
+      ftm_sram_pad [ftm_sram_tip $input] $site
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set lead [expr {[ftm_sram_mean $clock_name] - [ftm_arrival $first max]}]
+      if {[ftm_sram_lead_cost $lead] < [ftm_sram_lead_cost [lindex $best 0]]} {
+        set best [list $lead $net $site 1]
+      }
+      ftm_sram_unpad [ftm_sram_tip $input]
     }
   }
-  lassign $best lead net site
+  lassign $best lead net site padded
   ftm_sram_hang $input $net $site
-  puts [format "SRAM %s: %d branches tried, %.1f ps ahead behind %s on %s" [$inst getName] \
-    [llength $candidates] $lead [[[ftm_sram_tip $input] getInst] getName] [$net getName]]
+  if {$padded} {
+    ftm_sram_pad [ftm_sram_tip $input] $site
+  }
+  puts [format "SRAM %s: %d branches tried, %.1f ps ahead behind %s on %s%s" [$inst getName] \
+    [llength $candidates] $lead [[[ftm_sram_tip $input] getInst] getName] [$net getName] \
+    [expr {$padded ? " behind a pad buffer" : ""}]]
   return $lead
+}
+
+# Pad buffer in front of an SRAM's clock path
+# On a shallow tree the branch one level above a macro's own comes more than 30 ps earlier: in the second
+# 1.1 tree IFFT stage 2's register file led by 5.0 ps on its own level and by more than 34.8 ps on every
+# branch above, and the weight RAM went from 38.3 to 8.4 ps. The search therefore tries each branch that
+# leads by more than 38 ps once more behind a BUFx12 at the branch, which drives the wire to the path's
+# first cell and takes about 15 to 20 ps at SS.
+set ::ftm_sram_pad_count 0
+proc ftm_sram_pad {tip site} {
+  set block [ord::get_db_block]
+  set net [$tip getNet]
+  set name sram_clock_pad_$::ftm_sram_pad_count
+  incr ::ftm_sram_pad_count
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] $name]
+  set pad_net [odb::dbNet_create $block ${name}_net]
+  $pad_net setSigType CLOCK
+  $tip disconnect
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $pad_net
+  $tip connect $pad_net
+  $pad setLocation {*}$site
+  $pad setPlacementStatus PLACED
+  return $pad
+}
+
+# The pad in front of a path's first pin taken out again, where there is one
+proc ftm_sram_unpad {tip} {
+  set net [$tip getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return
+  }
+  set pad [[$net getFirstOutput] getInst]
+  if {![string match sram_clock_pad_* [$pad getName]]} {
+    return
+  }
+  set input [[$pad findITerm A] getNet]
+  $tip disconnect
+  [$pad findITerm A] disconnect
+  [$pad findITerm Y] disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $tip connect $input
 }
 
 # Cost of a measured lead at the tree stage

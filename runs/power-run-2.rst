@@ -55,10 +55,27 @@ cost about 14 minutes. In the first 1.1 layout routing lowered a lead by up to 7
 register file is expected to miss the 0 to 40 ps target again, and stage 1's banks and the weight RAM may.
 
 The cause is the step between branches: on the stage gates' shallow trees, a macro whose buffer hangs
-one level up comes more than 30 ps earlier, and on the same level a few ps late. The SRAM gates, which
-stand at their macros behind a tap on the register tree, came out at 11.4 to 30.4 ps. The next fix is
-a copy of the stage gate for each IFFT register file, with the same enable and test enable, hung by
-measured lead as an SRAM gate is; it is not made yet.
+one level up comes more than 30 ps earlier (the search kept 5.2 ps for stage 2's register file, so
+every branch above its own measured more than 34.8 ps), and on the same level a few ps late. The SRAM
+gates, which stand at their macros behind a tap on the register tree, came out at 11.4 to 30.4 ps.
+
+The leads also fell after the hang. On the working build's finished tree database (``4_1_cts.odb``,
+after the ctl_clk root pads, the band restitch, timing repair and legalization), read in a session of
+its own with the tree stage's clock wire setting and placement parasitics, IFFT stage 2's register file
+led by -5.0 ps, not 5.0, and the weight RAM by 5.4 ps, not 8.4. Which step moved them was not looked
+into.
+
+Pad buffer, trial. The search now also tries each branch that leads by more than 38 ps once more behind
+a BUFx12 at the branch, which drives the wire to the macro's path (``ftm_sram_pad`` in
+``flow/cts.tcl``). ``ftm_sram_search`` with it, run in that session on stage 2's register file::
+
+   before: u_ifft/g_stage\[2\].u_stage/g_ram_line.u_line/g_bank\[0\].g_128.u_ram/u_macro -5.0 ps
+   SRAM u_ifft/g_stage\[2\].u_stage/g_ram_line.u_line/g_bank\[0\].g_128.u_ram/u_macro: 11 branches tried, 22.3 ps ahead behind sram_clock_6 on clknet_0_u_ifft\/g_stage\[2\].u_stage\/gclk behind a pad buffer
+   search took 758 s
+
+The weight RAM's search in the same session was stopped before it ended, to keep memory for the clone's
+detailed route. The pad is not yet tried in a whole tree stage, and the clone of 62401b6 runs without
+it.
 
 The tree stage's hold repair inserted 3,675 buffers (3,664 in the first 1.1 layout).
 

@@ -119,11 +119,11 @@ Open (listed in `tb/pending`):
   now repairs slew 20% under the limit at global route and the ECO reads slew at each corner; the second
   run's sign-off had not ended when this README was written.
 - SRAM clock lead: in the second run's tree stage IFFT stage 2's register file leads by 5.0 ps at SS,
-  stage 1's two banks by 7.4 and 8.1 ps and the weight RAM by 8.4 ps, and routing lowered such a lead by
-  up to 7 ps in the first layout (-5.0 ps there). The branch search found no branch between 10 and 38
-  ps for them: on the stage gates' shallow trees one level up is more than 30 ps earlier. The fix to
-  make is a copy of the stage gate at each IFFT register file, hung by measured lead as the SRAM gates
-  are (those came out at 11.4 to 30.4 ps).
+  stage 1's two banks by 7.4 and 8.1 ps and the weight RAM by 8.4 ps, and on the finished tree database
+  stage 2's reads -5.0 ps. The branch search found no branch between 10 and 38 ps for them: on the stage
+  gates' shallow trees one level up is more than 30 ps earlier. Commit after 62401b6 lets the search
+  try such an early branch behind a pad buffer; in a search session on that tree database it took stage
+  2's register file to 22.3 ps. It has not run in a whole tree stage or a routed run yet.
 - SLVT share: 29.74% in the first layout; the ECO's recovery to 27% is in the second run and took the
   global-route database from 29.80% to 27.00% in a trial, with no cell sent back.
 - The clean-checkout `make signoff` of 1.1 to `SIGNOFF PASS`, `signoff run --release`,
