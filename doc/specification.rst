@@ -861,12 +861,15 @@ placed at the first clock pin, on the branch of their own clock whose arrival pu
 of the register mean; a move that leaves a macro further from that lead is taken back. The buffer keeps
 the macro's 50 fF of clock pins off the branch: hung straight on a branch 40 um away, the IFFT stage 3
 RAM had slowed seven leaves of that gated tree to 220 ps of slew at SS. A macro that still leads by less
-than 8 ps after that search lacks the buffer's own delay, about 20 ps at SS, on a tree with no earlier
+than 12 ps after that search lacks the buffer's own delay, about 20 ps at SS, on a tree with no earlier
 branch: phy_clk's tree is two levels deep. Its pins then hang straight on the buffer's branch, and the
 buffer goes, where that brings the lead nearer 20 ps; otherwise the buffer keeps the pins, and the eight
-branches nearest the target are each tried with the buffer on them and measured, and the nearest to 20 ps
-is kept. An SRAM behind a clock gate can
-only take a branch of the gated tree, so its lead follows that tree. ctl_clk's tree is padded at its root
+branches nearest the target and up to three above the macro's own are each tried with the buffer on them
+and measured. A branch that leads by more than 38 ps is tried again behind a pad buffer (BUFx12) at the
+branch. A lead of 10 to 38 ps, nearest 20 ps, is kept before any other, since routing and the steps after
+the hang lowered leads by up to 10 ps. An SRAM behind a clock gate can
+only take a branch of the gated tree, so its lead follows that tree: on the stage gates' two- and
+three-level trees one level up is more than 30 ps earlier, which the pad buffer bridges. ctl_clk's tree is padded at its root
 with four buffers to core_clk's mean. A band flop whose fab_clk leaf buffer stands more than 60 um away
 (across the band) moves to the nearest leaf that drives five or more band flops, if that leaf is less
 than half as far, and a flop on a leaf that drives fewer than five moves to a nearer one; no leaf takes
@@ -1237,7 +1240,7 @@ pin hangs behind a tap buffer that stands at the branch's nearest load and drive
 as the register gates' taps do. Hung straight on those early branches, the gates' wires loaded the trunk:
 in the first trial six gates went onto one level-1 net of core_clk, and each gate that was moved shifted
 the macros already placed by up to 25 ps. A gated macro never hangs on a gate output without its buffer,
-and one whose lead lies outside 8 to 32 ps after the passes gets the measured branch search, repeated
+and one whose lead lies outside 10 to 38 ps after the passes gets the measured branch search, repeated
 until every gated macro is inside. The register-group gates of the pending tables are balanced inside
 the register tree as the other register gates are.
 

@@ -121,7 +121,7 @@ Open (listed in `tb/pending`):
 - SRAM clock lead: in the second run's tree stage IFFT stage 2's register file leads by 5.0 ps at SS,
   stage 1's two banks by 7.4 and 8.1 ps and the weight RAM by 8.4 ps, and on the finished tree database
   stage 2's reads -5.0 ps. The branch search found no branch between 10 and 38 ps for them: on the stage
-  gates' shallow trees one level up is more than 30 ps earlier. Commit after 62401b6 lets the search
+  gates' shallow trees one level up is more than 30 ps earlier. Commit 4655340 lets the search
   try such an early branch behind a pad buffer; in a search session on that tree database it took stage
   2's register file to 22.3 ps. It has not run in a whole tree stage or a routed run yet.
 - SLVT share: 29.74% in the first layout; the ECO's recovery to 27% is in the second run and took the
