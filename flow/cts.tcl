@@ -608,6 +608,43 @@ proc ftm_hang_sram_clocks {} {
     puts [format "SRAM %s %s: %.1f ps ahead of the %s mean at SS, %s" $inst_name [join $pins ,] \
       [expr {[ftm_sram_mean $clock_name] - [ftm_arrival $first max]}] $clock_name $where]
   }
+  set ::ftm_sram_hung [list $macros $drivers $inputs]
+}
+
+# SRAM leads at the end of the tree stage
+# The leads read at the hang fell by the end of the stage in the second 1.1 tree: IFFT stage 2's register
+# file from 5.0 to -5.0 ps, the weight RAM from 8.4 to 5.4 ps, after the ctl_clk root pads, the band
+# restitch, timing repair and legalization. Which of these moves them is not known. Each macro is read
+# again once they are done, and one whose lead lies outside low to high is searched again, unless it hangs
+# straight on its branch with no buffer of its own. The caller legalizes after it.
+proc ftm_sram_recheck {low high} {
+  lassign $::ftm_sram_hung macros drivers inputs
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set means {}
+  set search {}
+  dict for {key pins} $macros {
+    lassign $key inst_name root_name
+    set first [[$block findInst $inst_name] findITerm [lindex $pins 0]]
+    set clock_name [ftm_clock_of [$block findNet $root_name]]
+    if {![dict exists $means $clock_name]} {
+      dict set means $clock_name [ftm_sram_mean $clock_name]
+    }
+    set lead [expr {[dict get $means $clock_name] - [ftm_arrival $first max]}]
+    set searched [expr {($lead < $low || $lead > $high) && [dict get $drivers $key] ne ""}]
+    puts [format "SRAM %s: %.1f ps ahead of the %s mean at SS at the end of the tree stage%s" $inst_name \
+      $lead $clock_name [expr {$searched ? ", searched again" : ""}]]
+    if {$searched} {
+      dict set search $key $clock_name
+    }
+  }
+  dict for {key clock_name} $search {
+    lassign $key inst_name root_name
+    ftm_sram_search [$block findInst $inst_name] [dict get $macros $key] [dict get $inputs $key] $root_name \
+      $clock_name 8
+  }
+  return [dict size $search]
 }
 
 # Branch search for one SRAM's buffer or gate, each candidate measured

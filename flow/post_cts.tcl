@@ -112,3 +112,12 @@ estimate_parasitics -placement
 set ::ftm_parasitics placement
 repair_timing_helper
 detailed_placement
+
+# SRAM leads read again once every edit of the stage is done, since they fell after the hang in the
+# second 1.1 tree (flow/cts.tcl, ftm_sram_recheck). A lead of 6 to 37 ps stays inside the 0 to 40 ps
+# target after routing, which moved the leads of the first 1.1 layout by up to 3.5 ps from the tree's.
+if {[ftm_sram_recheck 6 37]} {
+  detailed_placement
+  global_connect
+  ftm_sram_recheck -1000 1000
+}
