@@ -867,7 +867,9 @@ buffer goes, where that brings the lead nearer 20 ps; otherwise the buffer keeps
 branches nearest the target and up to three above the macro's own are each tried with the buffer on them
 and measured. A branch that leads by more than 38 ps is tried again behind a pad buffer (BUFx12) at the
 branch. A lead of 10 to 38 ps, nearest 20 ps, is kept before any other, since routing and the steps after
-the hang lowered leads by up to 10 ps. An SRAM behind a clock gate can
+the hang lowered leads by up to 10 ps. Once the tree stage's timing repair and legalization are done,
+each macro's lead is read again, and one outside 6 to 37 ps that hangs behind a buffer or gate of its own
+gets the same search once more, before a last legalization. An SRAM behind a clock gate can
 only take a branch of the gated tree, so its lead follows that tree: on the stage gates' two- and
 three-level trees one level up is more than 30 ps earlier, which the pad buffer bridges. ctl_clk's tree is padded at its root
 with four buffers to core_clk's mean. A band flop whose fab_clk leaf buffer stands more than 60 um away
