@@ -328,6 +328,8 @@ arrival query at SS and FF) and ran no bench or flow.
        8.4 ps.
      - The branch search tries each branch that leads by more than 38 ps once more behind a pad
        buffer (BUFx12) at the branch. In a search session on the finished tree database of the second
-       1.1 run it took stage 2's register file from -5.0 to 22.3 ps, one level up behind a pad. Not yet
-       tried in a whole tree stage, so the finding stays open until a routed run's check passes.
+       1.1 run it took stage 2's register file from -5.0 to 22.3 ps, one level up behind a pad. The
+       leads are also read again at the end of the tree stage, and a macro outside 6 to 37 ps is searched
+       again. In the release 1.1 run the search put three macros behind a pad, and on the routed database
+       every SRAM led by 13.4 to 30.8 ps at SS (Dalaman-FTM run records, Release 1.1).
      - tools/check_clock.py (SRAM lead at SS)

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Routed-database ECO between detailed routing and fill: threshold swaps (flow/eco.tcl, applied by
-# flow/eco_apply.tcl), then the split of nets whose wire breaks the slew limit (flow/eco_slew.tcl).
+# Routed-database ECO between detailed routing and fill (flow/eco.tcl, threshold swaps only).
 # Usage: flow/eco.sh RESULTS_DIR ORFS-COMMAND...
 # The router's database is kept as 5_2_route_router.odb; eco.tcl reads it and lists its swaps, and
 # eco_apply.tcl applies them to it and writes 5_2_route.odb again.
@@ -11,7 +10,7 @@ flow=$(cd "$(dirname "$0")" && pwd)
 stamp=$results/5_2_route.eco
 # The stamp holds the checksum of the database that the ECO left and that of its scripts and the flow settings.
 # With the same routed database and new scripts, the ECO runs again from the router's database.
-scripts=$(cat "$flow/eco.tcl" "$flow/eco_apply.tcl" "$flow/eco_slew.tcl" "$flow/config.mk" | sha1sum)
+scripts=$(cat "$flow/eco.tcl" "$flow/eco_apply.tcl" "$flow/config.mk" | sha1sum)
 if [[ -f $stamp ]] && [[ "$(sha1sum <"$results/5_2_route.odb")" == "$(sed -n 1p "$stamp")" ]]; then
   if [[ "$scripts" == "$(sed -n 2p "$stamp")" ]]; then
     echo "ECO: done for this routed database"
@@ -26,6 +25,4 @@ rm -f "$results/5_2_eco_swaps.txt"
 "$@" NUM_CORES="${ECO_CORES:-8}" run RUN_SCRIPT="$flow/eco.tcl" RUN_LOG_NAME_STEM=5_2_eco
 [[ -f $results/5_2_eco_swaps.txt ]] || { echo "ECO: no swap list written"; exit 1; }
 "$@" NUM_CORES=1 run RUN_SCRIPT="$flow/eco_apply.tcl" RUN_LOG_NAME_STEM=5_2_eco_apply
-[[ -f $results/5_2_eco_split.txt ]] || { echo "ECO: no split list written"; exit 1; }
-"$@" NUM_CORES="${DRT_CORES:-10}" run RUN_SCRIPT="$flow/eco_slew.tcl" RUN_LOG_NAME_STEM=5_2_eco_slew
 { sha1sum <"$results/5_2_route.odb"; echo "$scripts"; } >"$stamp"

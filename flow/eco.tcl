@@ -553,12 +553,3 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $list
 puts "ECO: [llength [dict keys $::ftm_eco_changed]] cells with a new flavour listed, after $swaps swaps"
-
-# Drivers of nets still over 95% of the slew limit, for the split in eco_slew.tcl: in the third 1.1 run
-# one session net of 85 loads in a 30 um column saw 344 ps at FF in sign-off, 114 ps of it on the wire,
-# from a BUFx10 whose own output slew was 13 ps, so no flavour or size of the driver mends it.
-set list [open $::env(RESULTS_DIR)/5_2_eco_split.txt w]
-foreach inst [ftm_slew_drivers] {
-  puts $list [$inst getName]
-}
-close $list

@@ -42,7 +42,7 @@ cts grt finish:
 # Detailed route, the routed-database ECO in a session of its own (flow/eco.sh), then fill
 route:
 	$(ORFS) NUM_CORES=$(DRT_CORES) 5_2_route
-	DRT_CORES=$(DRT_CORES) $(FTM_ROOT)/flow/eco.sh $(FLOW_BUILD)/results $(ORFS)
+	$(FTM_ROOT)/flow/eco.sh $(FLOW_BUILD)/results $(ORFS)
 	$(ORFS) NUM_CORES=$(DRT_CORES) route
 
 # Any ORFS target, such as orfs-do-2_3_floorplan_tapcell to run one step again
