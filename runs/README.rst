@@ -117,10 +117,19 @@ before repair where no clock tree was built. Each run has its record beside this
      - 115,932 logic cells, 17,707 um2, 4,567 hold buffers (1.88%), SLVT 29.74%, 55.8% utilization, die 273.0 x 170.6 um
    * - power-run-2
      - c2f0ee6, 19ee7e2 (working build) and 62401b6 (fresh clone, ``make signoff``)
-     - working build: global route; the clone's later stages and sign-off are recorded in power-run-2 as they end
+     - working build: global route; the clone's run ended in detailed routing when that session ended, with no result
      - +1.37 after global-route repair (working build)
      - not read
      - 279 hold buffers at global route; not timed after routing yet
      - 0 at global route
      - not run yet
      - 122,279 logic cells at placement (29.94% SLVT), 3,675 hold buffers at the tree stage; SRAM leads 5.0 to 30.4 ps at the tree stage
+   * - power-run-3
+     - c2f0ee6, e173f5c (fresh clone, ``make signoff``); a0a6917 (net split, stopped)
+     - GDS, the full sign-off (``SIGNOFF FAIL`` on one net's slew at TT and FF, every other check passed), the own checks; 118.01 mW
+     - func +16.1 at SS; met at every corner in both modes
+     - 0
+     - met; +0.84 at FF (``fab_req_in[53]``), func and shift
+     - 0 at global route; 0 router violations
+     - no judged marker (76,032 in stock classes); LVS passes
+     - 115,932 logic cells, 17,709 um2, 4,481 hold buffers (1.85%), SLVT 27.00%, 55.8% utilization, die 273.0 x 170.6 um; SRAM leads 13.4 to 30.8 ps
