@@ -330,6 +330,7 @@ arrival query at SS and FF) and ran no bench or flow.
        buffer (BUFx12) at the branch. In a search session on the finished tree database of the second
        1.1 run it took stage 2's register file from -5.0 to 22.3 ps, one level up behind a pad. The
        leads are also read again at the end of the tree stage, and a macro outside 6 to 37 ps is searched
-       again. In the release 1.1 run the search put three macros behind a pad, and on the routed database
-       every SRAM led by 13.4 to 30.8 ps at SS (Dalaman-FTM run records, Release 1.1).
+       again. In the third 1.1 run, a fresh-clone build of commit e173f5c, the search put three macros
+       behind a pad, and on the routed database every SRAM led by 13.4 to 30.8 ps at SS (Dalaman-FTM
+       run records, Third layout run of release 1.1).
      - tools/check_clock.py (SRAM lead at SS)
