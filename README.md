@@ -110,8 +110,8 @@ Closed:
   (every macro 13.4 to 30.8 ps ahead at SS, with the branch search's pad buffer and a second read of the
   leads at the end of the tree stage; design review finding 35), the SLVT share (27.00% after the
   routed-database ECO's recovery, 3,613 cells to LVT) and the scan_out crossing entry.
-- CI: `.ci/run` passed whole in a fresh clone of commit 9c22953 (the 1.1 RTL) with an empty HOME: 9
-  passed, 0 failed, in about 29 minutes. A whole `.ci/run` on commit 4740aae was running when this README was written.
+- CI: `.ci/run` passed whole in a fresh clone of commit 4740aae with an empty HOME: 9 passed, 0 failed,
+  in 33 minutes. The commits after it change only `runs/`, the README and the design review.
 
 Open (listed in `tb/pending`):
 - Release 1.1 is not signed off, so it is not made: no `signoff run --release`, no `runs/release-1.1.rst`.
