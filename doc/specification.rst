@@ -901,6 +901,17 @@ stays. The flavours share outline and pins, so no wire changes. Slew repair at g
 under the limit and capacitance repair 10%, for the same reason: with 10% for slew, one session net
 read 328.1 ps at FF in sign-off in the first 1.1 layout, behind a driver with no faster flavour.
 
+A margin alone does not hold a net whose wire sets its slew. In the third 1.1 run, one session net of 85
+loads, a BUFx10 at the foot of a 30 um column, read 344.4 ps at FF in sign-off, 114 ps of it wire delay,
+where a global-route estimate of the same database read 224 ps; a neighbour of 72 loads read 306 ps
+against 213, while nets that the estimate put at 240 to 265 ps came out under 215 ps. The estimate does
+not rank such nets, and a larger driver does not shorten the wire. So, in the global-route stage, right
+after its design repair, every buffer-driven net of 64 loads or more keeps its nearer half of loads and
+hands the farther half to a new buffer of the same cell at those loads' centre; the stage's incremental
+global route, legalization and timing repair follow. On that run's tree database this split 27 nets.
+Clock nets, nets with a port, held nets and nets that touch a multiplier cell or the band are left out,
+as the hold fence leaves them.
+
 
 Budgets
 =======

@@ -74,6 +74,8 @@ export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -no_insert
 export POST_CTS_TCL      = $(FTM_ROOT)/flow/post_cts.tcl
 # Setup repair, then hold repair with the multiplier and band nets held
 export PRE_GLOBAL_ROUTE_TCL = $(FTM_ROOT)/flow/grt.tcl
+# grt.tcl splits nets of this many loads or more before the global-route repair
+export FTM_SPLIT_LOADS   = 64
 export HOLD_SLACK_MARGIN = 10
 # The route stage drops HOLD_SLACK_MARGIN, and the routed-database ECO (flow/eco.sh) repairs to the
 # same margin

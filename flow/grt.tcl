@@ -167,3 +167,108 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr joined
 }
 puts "Joined the supplies of $joined held cells"
+
+# Nets of many loads split at the global-route repair
+# The global-route estimate does not rank a net's routed slew: in the third 1.1 run, one session net of
+# 85 loads (a BUFx10 at the foot of a 30 um column) read 224 ps here and 344.4 ps at FF in sign-off,
+# 114 ps of that on the wire, and a neighbour of 72 loads read 213 ps here and 306 ps there, while
+# nets that read 240 to 265 ps here came out under 215 ps. A driver's size does not help such a net;
+# only a split does, and the routed-database ECO can only swap flavours. So every net of FTM_SPLIT_LOADS
+# loads or more that a buffer drives keeps its nearer half of loads, and the farther half goes behind a
+# new buffer of the driver's own cell at those loads' centre (27 nets in that run). The timing repair
+# of the stage then sizes both halves. Clock nets, nets with a port, held nets and nets that touch a
+# multiplier cell or the band are left as they are.
+proc ftm_split_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band_top [expr {[[$block getCoreArea] yMin] + round($::env(FTM_BAND_HEIGHT) * $dbu)}]
+  set least $::env(FTM_SPLIT_LOADS)
+  set picked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set fenced 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match u_ifft/*/u_k?/* [$inst getName]] || [[$inst getBBox] yMax] <= $band_top
+          || [$inst isDoNotTouch] || [$iterm isClocked]} {
+        set fenced 1
+        break
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$fenced || $driver eq "" || [llength $loads] < $least} {
+      continue
+    }
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend picked [list $net $driver $loads]
+  }
+  set count 0
+  foreach entry $picked {
+    lassign $entry net driver loads
+    set box [[$driver getInst] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ranked {}
+    foreach iterm $loads {
+      set load [[$iterm getInst] getBBox]
+      lappend ranked [list [expr {abs(([$load xMin] + [$load xMax]) / 2 - $dx) + abs(([$load yMin] + [$load yMax]) / 2 - $dy)}] $iterm]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set far [lmap item [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $item 1}]
+    set x 0.0
+    set y 0.0
+    foreach iterm $far {
+      set load [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$load xMin] + [$load xMax]) / 2.0}]
+      set y [expr {$y + ([$load yMin] + [$load yMax]) / 2.0}]
+    }
+    set master [[$driver getInst] getMaster]
+    set name ftm_split_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $buffer setLocation [expr {round($x / [llength $far])}] [expr {round($y / [llength $far])}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $branch
+      }
+    }
+    puts [format "Split: %s, %d loads, %d farthest behind %s (%s) at (%.2f, %.2f)" [$net getName] \
+      [llength $loads] [llength $far] $name [$master getName] [expr {$x / [llength $far] / $dbu}] [expr {$y / [llength $far] / $dbu}]]
+    incr count
+  }
+  puts "Split $count nets of $least loads or more"
+  global_connect
+}
+
+# The global-route stage calls repair_design_helper once, on global-route parasitics; the split follows
+# it there, legalized and routed in the global router's incremental mode, ahead of the stage's own
+# legalization and timing repair. Ahead of repair_design, the split stopped it with EST-0104
+# (inconsistent parasitics state). The tree stage sources this file too, but calls no
+# repair_design_helper.
+if {[info commands ::ftm_stock_repair_design] eq ""} {
+  rename ::repair_design_helper ::ftm_stock_repair_design
+}
+proc ::repair_design_helper {args} {
+  ftm_stock_repair_design {*}$args
+  global_route -start_incremental
+  ftm_split_nets
+  detailed_placement
+  global_route -end_incremental
+}
