@@ -334,3 +334,17 @@ arrival query at SS and FF) and ran no bench or flow.
        behind a pad, and on the routed database every SRAM led by 13.4 to 30.8 ps at SS (Dalaman-FTM
        run records, Third layout run of release 1.1).
      - tools/check_clock.py (SRAM lead at SS)
+   * - 36
+     - A net of many loads in a tall column breaks the slew limit on its wire, and global route does not
+       see it
+     - Serious
+     - In the third 1.1 run one session net of 85 loads, a BUFx10 at the foot of a 30 um column, read
+       344.4 ps at FF and 322.7 ps at TT in sign-off against 320 ps, 114 ps of it wire delay. A
+       global-route estimate of the same database read it at 224 ps, below nets that came out under
+       215 ps. The routed-database ECO could only swap flavours, and a split in that ECO stopped its
+       incremental detailed route on DRT-1231.
+     - Global route splits every buffer-driven net of 64 loads or more right after its design repair,
+       the farther half of the loads behind a new buffer of the driver's cell (27 nets). In the release
+       1.1 build the nearer half of that net read 122.4 ps at FF, and the worst pin of the block 300.2
+       ps at SS (Dalaman-FTM run records, Release 1.1).
+     - signoff electrical (slew at SS, TT and FF)

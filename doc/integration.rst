@@ -179,8 +179,9 @@ taps of the core_clk register tree, and 9 more gate SRAM clock ports, each hung 
 macro keeps its clock lead. Every gate has its test enable on ``scan_en``. Both clock pins of each IFFT
 register file hang on one net.
 
-The trees of the release 1.0 run, from the routed parasitics (skew and latest arrival by
-``tools/check_clock.py``, the means by the sign-off command):
+The trees of the release 1.1 run, from the routed parasitics (skew and latest arrival by
+``tools/check_clock.py``, the means by the sign-off command; Dalaman-FTM run records, Release 1.1). The
+release 1.0 figures are in these notes at commit 4dd4163.
 
 .. list-table::
    :header-rows: 1
@@ -190,25 +191,25 @@ The trees of the release 1.0 run, from the routed parasitics (skew and latest ar
      - Latest arrival at SS, ps
      - Mean arrival at the port registers, SS / TT / FF, ps
    * - core_clk
-     - 65.0
-     - 289.7
-     - 232.4 / 178.7 / 151.7
+     - 77.1
+     - 298.7
+     - 235.4 / 180.9 / 153.9
    * - ctl_clk
-     - 27.8
-     - 267.3
-     - 240.4 / 176.8 / 141.6
+     - 27.0
+     - 273.6
+     - 243.8 / 178.0 / 141.7
    * - phy_clk
-     - 28.2
-     - 110.6
-     - 91.3 / 68.8 / 57.5
+     - 31.5
+     - 110.8
+     - 91.7 / 69.0 / 57.7
    * - mac_clk
-     - 31.8
-     - 121.9
-     - 108.4 / 82.8 / 70.1
+     - 31.9
+     - 118.8
+     - 105.0 / 79.7 / 67.0
    * - fab_clk
-     - 59.4
-     - 205.8
-     - 165.3 / 131.0 / 113.4
+     - 60.3
+     - 204.0
+     - 162.4 / 128.5 / 111.1
 
 What the SoC takes from the trees is the mean arrival of each clock at the block's port registers, at
 each corner (the last column). The port budgets count from that arrival, and the Liberty models carry it

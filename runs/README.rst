@@ -133,3 +133,12 @@ before repair where no clock tree was built. Each run has its record beside this
      - 0 at global route; 0 router violations
      - no judged marker (76,032 in stock classes); LVS passes
      - 115,932 logic cells, 17,709 um2, 4,481 hold buffers (1.85%), SLVT 27.00%, 55.8% utilization, die 273.0 x 170.6 um; SRAM leads 13.4 to 30.8 ps
+   * - release-1.1
+     - c2f0ee6, 5d62a6d
+     - GDS, the full sign-off (``SIGNOFF PASS``), the own checks and the hand-off views, from a clean checkout with an empty build folder; 117.98 mW
+     - func +19.0 at SS; met at every corner in both modes
+     - 0
+     - met; +1.82 at FF (into the weight RAM), func and shift
+     - 0 at global route; 0 router violations
+     - no judged marker (76,002 in stock classes); LVS passes
+     - 115,932 logic cells, 17,713 um2, 4,481 hold buffers (1.85%), SLVT 27.00%, 55.8% utilization, die 273.0 x 170.6 um; SRAM leads 13.6 to 31.6 ps

@@ -1,16 +1,16 @@
 Power of release 1.1's build
 ============================
 
-The 1.1 RTL (commit c2f0ee6) in the build of commit e173f5c (``runs/power-run-3.rst``: a fresh clone,
-``make signoff`` from an empty build folder) draws 118.01 mW at TT on the bench's workload run, against
-147.59 mW for release 1.0 and the target of 132 mW. The figures come from the sign-off power check of
-that build's first sign-off run (``signoff run signoff/ftm.toml --record``, its ``power/instances.tsv``,
+The 1.1 RTL (commit c2f0ee6) in the release 1.1 build of commit 5d62a6d (``runs/release-1.1.rst``: a
+fresh clone, ``make signoff`` from an empty build folder) draws 117.98 mW at TT on the bench's workload
+run, against 147.59 mW for release 1.0 and the target of 132 mW. The figures come from the sign-off power
+check of that build's sign-off run (``signoff run signoff/ftm.toml --record``, its ``power/instances.tsv``,
 ``layout/final.v`` and ``report.json``), split by ``tools/power/power_breakdown.py`` exactly as the 1.0
 figures in ``runs/power-1.0.rst``, with the access counts of ``tools/power/sram_access.sh`` on the 1.1
 RTL. The first 1.1 layout (``runs/power-run-1.rst``) drew 118.07 mW; its column is left out here, since
-every row moved by less than 0.1 mW but the leakage (2.259 mW there, 2.221 mW here). The build is not
-signed off (one net's slew, recorded in ``runs/power-run-3.rst``), and the SRAMs have a typical-only abstract Liberty, so
-every SRAM figure is an estimate.
+every row moved by less than 0.1 mW but the leakage (2.259 mW there, 2.221 mW here), nor the third 1.1
+run's (``runs/power-run-3.rst``, 118.005 mW), whose rows lie within 0.03 mW of these. The SRAMs have a
+typical-only abstract Liberty, so every SRAM figure is an estimate.
 
 By kind
 -------
@@ -20,10 +20,10 @@ Kind, mW                            1.0     1.1     Change
 ==================================  ======  ======  ======
 SRAM macros (13 instances)          43.009  17.680  -25.329
 SRAM allowance added by the check   52.000  52.000  0
-Clock network                       17.542  15.505  -2.037
-Registers                           18.579  16.320  -2.259
-Combinational                       16.457  16.501  +0.044
-Total                               147.587 118.005 -29.582
+Clock network                       17.542  15.501  -2.041
+Registers                           18.579  16.315  -2.264
+Combinational                       16.457  16.480  +0.023
+Total                               147.587 117.976 -29.611
 Leakage, inside the rows above      2.221   2.221   0.000
 ==================================  ======  ======  ======
 
@@ -38,15 +38,15 @@ By unit
 ==============  ======  ======  =======
 Unit, mW        1.0     1.1     Change
 ==============  ======  ======  =======
-u_ifft          31.107  31.140  +0.033
-top level       18.733  16.640  -2.093
-u_firstpath     13.494  1.993   -11.501
-u_session       9.706   1.504   -8.202
-u_ingress       5.464   3.023   -2.441
+u_ifft          31.107  31.136  +0.029
+top level       18.733  16.636  -2.097
+u_firstpath     13.494  1.991   -11.503
+u_session       9.706   1.503   -8.203
+u_ingress       5.464   3.008   -2.456
 u_mac_if        4.878   1.864   -3.014
 u_window        4.758   2.402   -2.356
-u_timebase      3.647   3.644   -0.003
-u_fab_pipe      3.170   3.179   +0.009
+u_timebase      3.647   3.645   -0.002
+u_fab_pipe      3.170   3.175   +0.005
 u_regs          0.594   0.580   -0.014
 ==============  ======  ======  =======
 
@@ -75,7 +75,7 @@ The SRAM rows are the macro instances, whose power follows their pin edges: a ga
 1,105 edges in the workload, its 1,052 accesses and 53 in reset, and draws 0.280 mW, of which 0.129 mW is
 leakage. The table rows are the tables' registers and their leaf clock cells; the gates themselves, the
 tap buffers and the SRAM gates' buffers sit in the clock network row (27 ICGs from 0.39 to 1.61 uW, the
-``sram_clock_*`` buffers, taps and pads up to 21.3 uW each). The other 0.2 mW of the 29.58 mW difference lies
+``sram_clock_*`` buffers, taps and pads up to 21.3 uW each). The other 0.2 mW of the 29.61 mW difference lies
 in the rest of the clock tree and the hold buffers, whose count differs between the two layouts.
 
 What is left

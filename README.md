@@ -8,7 +8,7 @@ descriptors in 256 session records, computes the round-trip time and reports to 
 ASAP7 block (level `ftm`, top module `ftm_top`) with 13 SRAMs and five clocks, core_clk at 1.125 GHz,
 in two modes, `func` and scan shift (`shift`).
 
-![routed layout](runs/routed.png)
+![release 1.1 layout, cells coloured by unit](runs/release-1.1.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the
 integration notes in `doc/integration.rst`, the design reviews in `doc/design_review.rst`, and the
@@ -17,41 +17,39 @@ decided something has its record in `runs/`.
 
 ## Status
 
-Release 1.0 is commit 4dd4163, and it is signed off. `make signoff` in a fresh clone of that commit with
-an empty build folder ended `SIGNOFF PASS` in func and shift at SS, TT and FF (28 checks passed), every
-own script passed, and the hand-off views were built (`runs/release-1.0.rst`). `signoff run --release` on
-that build, with its `runs/signoff.csv` committed, passed too (29 checks, the record included). Its RTL
-is frozen at commit 7660eae. It stays buildable: `git checkout 4dd4163` and `make signoff` rebuild it
-with the scripts of that commit.
+Release 1.1 is commit 5d62a6d, and it is signed off. It takes the block's power down to 117.98 mW on the
+workload at TT, against 147.59 mW for 1.0 and the target of 132 mW, at the same function, ports, timing
+targets and outline (`runs/power-1.0.rst`, `runs/power-1.1.rst`, and the specification's Power section).
+`make signoff` in a fresh clone of that commit with an empty build folder ended `SIGNOFF PASS` in func
+and shift at SS, TT and FF (28 checks passed, the lock included), every own script passed, and the
+hand-off views were built (`runs/release-1.1.rst`). `signoff run --release` on that build, with the
+record that the build wrote (committed unchanged as `runs/signoff.csv`), passed too (29 checks, the lock
+and the record included). Its RTL is frozen at commit c2f0ee6: clock gates on the six idle core_clk SRAM
+clock ports and on the session unit's two pending tables. The figures in the 1.1 column below come from
+that build.
 
-Release 1.1 takes the block's power down at the same function, ports, timing targets and outline, to at
-most 132 mW on the workload at TT against 147.59 mW for 1.0 (`runs/power-1.0.rst`, and the
-specification's Power section). Its RTL is frozen at commit c2f0ee6: clock gates on the six idle core_clk
-SRAM clock ports and on the session unit's two pending tables. Release 1.1 is not made, and 1.0 is the
-signed-off design. The best 1.1 layout is the build of commit e173f5c, `make signoff` in a fresh clone
-with an empty build folder (`runs/power-run-3.rst`): it draws 118.01 mW, setup and hold are met in func
-and shift at SS, TT and FF, every own target is met, and the sign-off command passed every check but one.
-Its electrical check fails on one session net whose farthest loads see 344.4 ps of slew at FF and
-322.7 ps at TT against 320 ps; that miss is on the pending list (`tb/pending`), and with it the command
-ends `SIGNOFF OPEN` (28 checks passed, the lock and the record included). The figures below come from that build (the flow of commit 4740aae equals e173f5c's).
+Release 1.0 is commit 4dd4163, also signed off the same way (`runs/release-1.0.rst`), with its RTL frozen
+at commit 7660eae. It stays buildable: `git checkout 4dd4163` and `make signoff` rebuild it with the
+scripts of that commit.
+
 The limits are the specification's, and the power target is release 1.1's.
 
-| Target | Release 1.0 (4dd4163) | 1.1, build of e173f5c (not signed off) | Source |
+| Target | Release 1.0 (4dd4163) | Release 1.1 (5d62a6d) | Source |
 |---|---|---|---|
-| Power on the workload at TT, at most 132 mW (release 1.1's target) | 147.59 mW | 118.01 mW | signoff power |
-| Setup at SS, TT and FF, both modes | met; func +3.6 ps at SS | met; func +16.1 ps at SS | signoff slack |
-| Hold at SS, TT and FF, both modes | met; +0.4 ps at FF (`fab_req_in[27]`) | met; +0.84 ps at FF in func and shift (`fab_req_in[53]`) | signoff slack |
+| Power on the workload at TT, at most 132 mW (release 1.1's target) | 147.59 mW | 117.98 mW | signoff power |
+| Setup at SS, TT and FF, both modes | met; func +3.6 ps at SS | met; func +19.0 ps at SS | signoff slack |
+| Hold at SS, TT and FF, both modes | met; +0.4 ps at FF (`fab_req_in[27]`) | met; +1.82 ps at FF in func and shift (into the weight RAM) | signoff slack |
 | Hold buffers under 10% of cell area | 3,624, 1.49% | 4,481, 1.85% | tools/check_cells.py |
-| Skew 80 ps per domain, SRAM pins included | core_clk 65.0 ps at SS, 49.1 at FF | core_clk 76.3 ps at SS, 55.8 at FF | tools/check_clock.py |
-| core_clk against ctl_clk, 80 ps | ctl_clk +5.1 ps at SS | ctl_clk +4.3 ps at SS | tools/check_clock.py |
-| Insertion delay 350 ps | core_clk 289.7 ps at SS | core_clk 298.6 ps at SS | tools/check_clock.py |
-| SRAM clock pins 0 to 40 ps ahead at SS | +4.2 to +27.1 ps | +13.4 to +30.8 ps on core_clk, +19.5 on phy_clk, +26.1 on mac_clk | tools/check_clock.py |
-| Through-bus port registers within 50 ps of their mean | 31.9 ps at SS | 32.0 ps at SS | tools/check_clock.py |
+| Skew 80 ps per domain, SRAM pins included | core_clk 65.0 ps at SS, 49.1 at FF | core_clk 77.1 ps at SS, 56.2 at FF | tools/check_clock.py |
+| core_clk against ctl_clk, 80 ps | ctl_clk +5.1 ps at SS | ctl_clk +4.0 ps at SS | tools/check_clock.py |
+| Insertion delay 350 ps | core_clk 289.7 ps at SS | core_clk 298.7 ps at SS | tools/check_clock.py |
+| SRAM clock pins 0 to 40 ps ahead at SS | +4.2 to +27.1 ps | +13.6 to +31.6 ps on core_clk, +19.8 on phy_clk, +26.6 on mac_clk | tools/check_clock.py |
+| Through-bus port registers within 50 ps of their mean | 31.9 ps at SS | 31.6 ps at SS | tools/check_clock.py |
 | SLVT at most 28% of cells | 27.59% | 27.00% | tools/check_cells.py |
 | Static IR drop 3% per rail, 4 mW per SRAM | VDD 2.24% (15.7 mV) | VDD 1.48% (10.3 mV) | signoff ir |
 | DRC, LVS | no judged DRC marker; LVS passes | no judged DRC marker; LVS passes | signoff drc, lvs |
-| Routing | 0 router violations, 771,839 um | 0 router violations, 775,134 um | signoff routing |
-| Slew, capacitance, clock slew | no pin over (worst 285.1 ps); clock slew 54.4 ps at TT | **missed** (pending): 26 pins of one net up to 344.4 ps at FF, 11 up to 322.7 ps at TT (limit 320); clock slew 51.9 ps at TT | signoff electrical, clocks |
+| Routing | 0 router violations, 771,839 um | 0 router violations, 775,311 um | signoff routing |
+| Slew, capacitance, clock slew | no pin over (worst 285.1 ps); clock slew 54.4 ps at TT | no pin over (worst 300.2 ps at SS); clock slew 50.2 ps at TT | signoff electrical, clocks |
 | Clock-domain crossings | pass | pass | signoff crossings |
 | 24 scan chains within 5% | 662 to 663 flops, 4 lockup latches | 662 to 663 flops, 4 lockup latches | tools/check_scan_chains.py |
 | Scan shift through every chain | 24 chains pass | 24 chains pass | tools/scan_sim.py |
@@ -62,8 +60,8 @@ The limits are the specification's, and the power target is release 1.1's.
 | Mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | signoff mutants |
 | Coverage, 90% of lines and branches | 97.9%, 96.4% | 97.9%, 96.4% | signoff coverage |
 
-The cell count is 126,053 at synthesis in the 1.1 build (127,045 in 1.0) against the plan's 48,000; the specification's Budgets, Outline
-gives the count by unit and why the IFFT keeps 512 points.
+The cell count is 126,053 at synthesis in the 1.1 build (127,045 in 1.0) against the plan's 48,000; the
+specification's Budgets, Outline gives the count by unit and why the IFFT keeps 512 points.
 
 ## Tools
 
@@ -83,9 +81,11 @@ constraint checks. It closes with `ci: N passed, N failed`.
 
 `make signoff` rebuilds the layout to GDS, runs `signoff run signoff/ftm.toml` in both modes at SS, TT
 and FF, then the own scripts of `doc/signoff.rst` with their bad-input tests, and builds the hand-off
-views into `build/handoff/` (`make handoff`). In the release 1.0 run the stages to GDS took 2 h 14 min
-from an empty build folder (detailed routing 1 h 4 min at 10 threads, 43.1 GB at its peak), the
-sign-off 25 min at 14 jobs, and the own checks and hand-off views 33 min.
+views into `build/handoff/` (`make handoff`). In the release 1.1 run the stages to GDS took 2 h 30 min
+from an empty build folder (`SIGNOFF_ARGS=--record JOBS=14 DRT_CORES=12 make signoff`; detailed routing
+1 h 2 min at 12 threads, 44.1 GB at its peak), the sign-off 32 min at 14 jobs, and the own checks and
+hand-off views 46 min. At the default of 10 router threads, detailed routing took 1 h 4 min in the
+release 1.0 run.
 
 ## Closed and open
 
@@ -94,7 +94,7 @@ Closed:
   tables in `doc/`. Release 1.0's RTL is frozen at 7660eae, release 1.1's at c2f0ee6.
 - Bit-accurate Python reference model (`model/`) that writes the bench's cases (`tests/cases/`).
 - Top-level bench with eleven runs, locked from release 1.0 on, that passes on the 1.1 RTL and, under
-  `signoff gatesim`, on the synthesized and routed netlists of the 1.1 build of e173f5c; mutants 28 of 30 and
+  `signoff gatesim`, on the synthesized and routed netlists of the release 1.1 build; mutants 28 of 30 and
   20 of 20. Survivor 26 (the weight RAM enable stuck high) has the k-induction proof in
   `tests/cases/proofs`; survivor 15 (the report FIFO's write gate stuck open, which changes only power) is
   caught by `tools/power/sram_access.sh`, which counts each gated port's edges against its accesses and
@@ -102,29 +102,25 @@ Closed:
 - Constraints by mode, with a reason above every exception and the proofs of those inside one clock in
   `doc/signoff.rst`.
 - Release 1.0: `SIGNOFF PASS` in func and shift at SS, TT and FF from a clean checkout, every own target,
-  the hand-off views and the hold report (`runs/release-1.0.rst`, `runs/hold-report.rst`).
+  the hand-off views and its hold report (`runs/release-1.0.rst`).
+- Release 1.1: `SIGNOFF PASS` in func and shift at SS, TT and FF from a clean checkout of 5d62a6d, every
+  own target, `signoff run --release` (29 checks), the hand-off views and the hold report (`runs/release-1.1.rst`,
+  `runs/hold-report.rst`).
 - Power of release 1.1: the 1.0 breakdown and access shares (`runs/power-1.0.rst`), the Power section of
-  the specification and its review (findings 30 to 34), the RTL, and 118.01 mW in the build of e173f5c
-  against the 132 mW target, each fix within 0.2 mW of its estimate (`runs/power-1.1.rst`).
-- In the build of e173f5c, the three misses of the first 1.1 layout other than slew: the SRAM clock lead
-  (every macro 13.4 to 30.8 ps ahead at SS, with the branch search's pad buffer and a second read of the
-  leads at the end of the tree stage; design review finding 35), the SLVT share (27.00% after the
-  routed-database ECO's recovery, 3,613 cells to LVT) and the scan_out crossing entry.
-- CI: `.ci/run` passed whole in a fresh clone of commit 4740aae with an empty HOME: 9 passed, 0 failed,
-  in 33 minutes. The commits after it change only `runs/`, the README and the design review.
+  the specification and its review (findings 30 to 34), the RTL, and 117.98 mW against the 132 mW target,
+  each fix within 0.2 mW of its estimate (`runs/power-1.1.rst`).
+- The misses of the earlier 1.1 layouts: the SRAM clock lead (every macro 13.6 to 31.6 ps ahead at SS,
+  with the branch search's pad buffer and a second read of the leads at the end of the tree stage; design
+  review finding 35), the SLVT share (27.00% after the routed-database ECO's recovery), the scan_out
+  crossing entry, and the slew of one session net of 85 loads (344.4 ps at FF in the third 1.1 run), now
+  split with every other buffer-driven net of 64 loads or more at global route (27 nets; the nearer half
+  reads 122.4 ps).
+- CI: `.ci/run` passed whole in a fresh clone of commit 5d62a6d with an empty HOME: 9 passed, 0 failed,
+  in 30.5 minutes. The commits after it change only `runs/`, the README and `doc/`.
 
-Open (listed in `tb/pending`):
-- Release 1.1 is not signed off, so it is not made: no `signoff run --release`, no `runs/release-1.1.rst`.
-  In the build of e173f5c the sign-off command's electrical check fails on one net,
-  `u_session/net27955`: a BUFx10 at the foot of a 30 um column of 85 loads, whose farthest loads see
-  344.4 ps of slew at FF and 322.7 ps at TT (limit 320 ps). 114 ps of wire delay sets it; the driver's own
-  output slew is 13 ps, so no flavour or size of the driver mends it, and global route's repair, 20%
-  under the limit on its estimate, did not see it. A routed-database ECO that puts the farther half of
-  such a net's loads behind a second buffer (commit a0a6917) stopped its incremental detailed route on
-  DRT-1231, a pin without access point on an untouched net, and is not in the flow. The next step is that
-  split with each such pin's net taken off and routed again, or the split made before detailed routing.
-- The hand-off views and the hold report of that build are built by `make handoff`, but they are views of
-  a design that is not signed off; `runs/hold-report.rst` still holds release 1.0's.
+Open:
 - The SRAMs have typical-only timing views and no layout, so timing through them, their power and the IR
   drop are estimates.
+- Hold at FF is met by 1.82 ps at its worst, into the weight RAM; a top level that adds its own margin
+  should read `runs/hold-report.rst`.
 - CI runs for about 30 minutes against its aim of 20; placement takes most of it.
