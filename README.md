@@ -102,10 +102,11 @@ Closed:
 - Constraints by mode, with a reason above every exception and the proofs of those inside one clock in
   `doc/signoff.rst`.
 - Release 1.0: `SIGNOFF PASS` in func and shift at SS, TT and FF from a clean checkout, every own target,
-  the hand-off views and its hold report (`runs/release-1.0.rst`).
+  the hand-off views and its hold report (`runs/release-1.0.rst`; the hold report is `runs/hold-report.rst`
+  at commit 4ed3037).
 - Release 1.1: `SIGNOFF PASS` in func and shift at SS, TT and FF from a clean checkout of 5d62a6d, every
-  own target, `signoff run --release` (29 checks), the hand-off views and the hold report (`runs/release-1.1.rst`,
-  `runs/hold-report.rst`).
+  own target, `signoff run --release` (29 checks), the hand-off views and the hold report
+  (`runs/release-1.1.rst`, `runs/hold-report.rst`).
 - Power of release 1.1: the 1.0 breakdown and access shares (`runs/power-1.0.rst`), the Power section of
   the specification and its review (findings 30 to 34), the RTL, and 117.98 mW against the 132 mW target,
   each fix within 0.2 mW of its estimate (`runs/power-1.1.rst`).
@@ -114,7 +115,7 @@ Closed:
   review finding 35), the SLVT share (27.00% after the routed-database ECO's recovery), the scan_out
   crossing entry, and the slew of one session net of 85 loads (344.4 ps at FF in the third 1.1 run), now
   split with every other buffer-driven net of 64 loads or more at global route (27 nets; the nearer half
-  reads 122.4 ps).
+  reads 122.4 ps; design review finding 36).
 - CI: `.ci/run` passed whole in a fresh clone of commit 5d62a6d with an empty HOME: 9 passed, 0 failed,
   in 30.5 minutes. The commits after it change only `runs/`, the README and `doc/`.
 
@@ -123,4 +124,8 @@ Open:
   drop are estimates.
 - Hold at FF is met by 1.82 ps at its worst, into the weight RAM; a top level that adds its own margin
   should read `runs/hold-report.rst`.
+- The split at global route picks nets by their load count, not by their routed slew, which global route
+  cannot estimate for such nets. In the release 1.1 build the worst pin reads 300.2 ps at SS (a driver's
+  output in the session unit) and the worst net at FF 273.7 ps (43 loads, not split), against 320 ps; a
+  later layout may need the split's bar lowered.
 - CI runs for about 30 minutes against its aim of 20; placement takes most of it.
