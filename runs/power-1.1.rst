@@ -15,17 +15,17 @@ typical-only abstract Liberty, so every SRAM figure is an estimate.
 By kind
 -------
 
-==================================  ======  ======  ======
-Kind, mW                            1.0     1.1     Change
-==================================  ======  ======  ======
-SRAM macros (13 instances)          43.009  17.680  -25.329
-SRAM allowance added by the check   52.000  52.000  0
-Clock network                       17.542  15.501  -2.041
-Registers                           18.579  16.315  -2.264
-Combinational                       16.457  16.480  +0.023
-Total                               147.587 117.976 -29.611
-Leakage, inside the rows above      2.221   2.221   0.000
-==================================  ======  ======  ======
+==================================  =======  =======  =======
+Kind, mW                            1.0      1.1      Change
+==================================  =======  =======  =======
+SRAM macros (13 instances)          43.009   17.680   -25.329
+SRAM allowance added by the check   52.000   52.000   0
+Clock network                       17.542   15.501   -2.041
+Registers                           18.579   16.315   -2.264
+Combinational                       16.457   16.480   +0.023
+Total                               147.587  117.976  -29.611
+Leakage, inside the rows above      2.221    2.221    0.000
+==================================  =======  =======  =======
 
 The clock network now has 27 ICG cells (16 in 1.0) and the SRAM gates' tap and pad buffers, and lost the leaf buffers of
 the pending tables' registers. The registers lost the clock-pin power of the tables' 1,624 gated flops.
