@@ -116,8 +116,9 @@ Closed:
   crossing entry, and the slew of one session net of 85 loads (344.4 ps at FF in the third 1.1 run), now
   split with every other buffer-driven net of 64 loads or more at global route (27 nets; the nearer half
   reads 122.4 ps; design review finding 36).
-- CI: `.ci/run` passed whole in a fresh clone of commit 5d62a6d with an empty HOME: 9 passed, 0 failed,
-  in 30.5 minutes. The commits after it change only `runs/`, the README and `doc/`.
+- CI: `.ci/run` passed whole in a fresh clone of commit 723298f with an empty HOME: 9 passed, 0 failed,
+  in 34 minutes (and on 5d62a6d, the release's flow commit, in 30.5). The commits after 723298f change
+  only the README and a table of `runs/power-1.1.rst`.
 
 Open:
 - The SRAMs have typical-only timing views and no layout, so timing through them, their power and the IR
