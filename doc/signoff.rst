@@ -4,9 +4,9 @@ Sign-off and own checks
 
 The project's sign-off is the installed ``signoff`` command, run as ``signoff run signoff/ftm.toml``. It
 judges everything it checks, and the project writes no copy, wrapper or test of those checks. What the
-command does not measure is covered by the scripts below. ``make signoff`` rebuilds the layout, runs the
-command in both modes at SS, TT and FF, then these scripts and their bad-input tests, and builds the
-hand-off views.
+command does not measure is covered by the scripts below. ``make signoff`` runs the unit benches of
+``tb/unit/`` (``make unit``, also a step of ``make ci``), rebuilds the layout, runs the command in both
+modes at SS, TT and FF, then these scripts and their bad-input tests, and builds the hand-off views.
 
 Own scripts
 ===========

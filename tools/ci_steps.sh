@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 steps=(
   "model-test"
   "check-cases"
+  "unit"
   "proofs"
   "bench"
   "mutants"

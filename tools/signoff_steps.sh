@@ -5,6 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 steps=(
+  "unit"
   "gds"
   "signoff-run"
   "check-scan"
