@@ -127,6 +127,24 @@ def test_count_wrap_across_2_48():
     assert t4 - t1 == 8 * 6250
 
 
+def test_count_order_across_headers():
+    extender = CountExtender()
+    # a transmitted header of a later frame ahead of a received one keeps the epoch
+    assert extender.extend(1_000_000) == 1_000_000
+    assert extender.extend(900_000) == 900_000
+    assert extender.extend(1_100_000) == 1_100_000
+    # near the wrap: a count from before the boundary after one past it
+    extender = CountExtender()
+    extender.extend((1 << 48) - 100)
+    assert extender.extend(50) == (1 << 48) + 50
+    assert extender.extend((1 << 48) - 20) == (1 << 48) - 20
+    assert extender.extend(60) == (1 << 48) + 60
+    # a step of 2^47 or more forward is taken as a count from the past
+    extender = CountExtender()
+    extender.extend(10)
+    assert extender.extend(10 + (1 << 47)) == (10 - (1 << 47)) & ((1 << 64) - 1)
+
+
 def test_rtt_across_2_32():
     sessions = SessionUnit()
     sessions.software_write(7, 1, 2 << 16)

@@ -67,13 +67,16 @@ module ftm_regs (
   input  logic         ev_aged,
   input  logic         desc_aged,
   input  logic         rpt_dropped,
-  input  logic         hdr_overrun
+  input  logic         hdr_overrun,
+  input  logic         hdr_late,
+  input  logic         frame_valid,
+  input  logic [15:0]  frame_cycles
 );
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
-  localparam int EVENTS = 7;
-  localparam int COUNTERS = 6;
+  localparam int EVENTS = 8;
+  localparam int COUNTERS = 7;
 
   // AXI channel state
   logic        aw_held;
@@ -118,6 +121,9 @@ module ftm_regs (
   logic [COUNTERS-1:0]       clear_toggle;
   logic [COUNTERS-1:0]       clear_seen;
   logic [15:0]               count [COUNTERS];
+  logic                      frame_clear_toggle;
+  logic                      frame_clear_seen;
+  logic [15:0]               frame_longest;
 
   // access decode
   logic        core_down;
@@ -148,10 +154,10 @@ module ftm_regs (
     return block == 7'h05;
   endfunction
 
-  // counters and the TIME, LOOP_ERROR and TSF group
+  // counters, FRAME_CYCLES and the TIME, LOOP_ERROR and TSF group
   function automatic logic in_core_registers(input logic [11:2] addr);
     if (addr[11:5] == 7'h02) begin
-      return addr[4:2] <= 3'd5;
+      return 1'b1;
     end
     if (addr[11:5] == 7'h03) begin
       return (addr[4:2] <= 3'd2) || (addr[4:2] == 3'd4) || (addr[4:2] == 3'd5);
@@ -242,6 +248,8 @@ module ftm_regs (
       10'h013: rd_local_data[15:0] = count[3];
       10'h014: rd_local_data[15:0] = count[4];
       10'h015: rd_local_data[15:0] = count[5];
+      10'h016: rd_local_data[15:0] = count[6];
+      10'h017: rd_local_data[15:0] = frame_longest;
       10'h018: rd_local_data = ps_now[31:0];
       10'h019: rd_local_data = time_high;
       10'h01A: rd_local_data = loop_err;
@@ -423,7 +431,7 @@ module ftm_regs (
 
   // status events, core side, held two core cycles so that ctl_clk sees each one
   assign side_rst_n = core_rst_n && ctl_rst_n;
-  assign counted = {event_q[5], event_q[3], event_q[4], event_q[2], event_q[1], event_q[0]};
+  assign counted = {event_q[7], event_q[5], event_q[3], event_q[4], event_q[2], event_q[1], event_q[0]};
 
   always_ff @(posedge core_clk) begin
     if (!side_rst_n) begin
@@ -433,7 +441,7 @@ module ftm_regs (
         count[i] <= '0;
       end
     end else begin
-      event_q <= {hdr_overrun, void_event, ev_aged, desc_aged, rpt_dropped, framing_event, ovf_event};
+      event_q <= {hdr_late, hdr_overrun, void_event, ev_aged, desc_aged, rpt_dropped, framing_event, ovf_event};
       event_held <= event_q;
       for (int i = 0; i < COUNTERS; i++) begin
         if (clear_toggle[i] != clear_seen[i]) begin
@@ -447,6 +455,18 @@ module ftm_regs (
 
   always_ff @(posedge core_clk) begin
     clear_seen <= clear_toggle;
+    frame_clear_seen <= frame_clear_toggle;
+  end
+
+  // longest frame, a frame wins over a clear in the same cycle
+  always_ff @(posedge core_clk) begin
+    if (!side_rst_n) begin
+      frame_longest <= '0;
+    end else if (frame_valid && (frame_clear_toggle != frame_clear_seen || frame_cycles > frame_longest)) begin
+      frame_longest <= frame_cycles;
+    end else if (frame_clear_toggle != frame_clear_seen) begin
+      frame_longest <= '0;
+    end
   end
 
   // registers, ctl side
@@ -464,6 +484,7 @@ module ftm_regs (
       age_limit <= 16'h0040;
       session_select <= '0;
       clear_toggle <= '0;
+      frame_clear_toggle <= 1'b0;
       time_high <= '0;
       tsf_high <= '0;
       irq <= 1'b0;
@@ -518,6 +539,8 @@ module ftm_regs (
           10'h013: clear_toggle[3] <= !clear_toggle[3];
           10'h014: clear_toggle[4] <= !clear_toggle[4];
           10'h015: clear_toggle[5] <= !clear_toggle[5];
+          10'h016: clear_toggle[6] <= !clear_toggle[6];
+          10'h017: frame_clear_toggle <= !frame_clear_toggle;
           10'h020: begin
             if (w_strb[0]) begin
               session_select <= w_data[7:0];

@@ -3,7 +3,8 @@
 // timestamp, a descriptor error or a software access) runs alone through one fixed read,
 // merge, RTT, filter and write sequence, so record updates never overlap. Unpaired events and
 // frame descriptors wait in two eight-entry tables until they pair, age out or are evicted.
-// The records are cleared after reset, which takes 256 cycles before the first input is taken.
+// No reset touches the records, which hold software's configuration. A reset clears only the
+// tables and the sequence, and inputs are taken from the first cycle after it.
 module ftm_session (
   input  logic        clk,
   input  logic        rst_n,
@@ -45,7 +46,6 @@ module ftm_session (
 );
 
   typedef enum logic [3:0] {
-    CLEAR,
     IDLE,
     MATCH,
     RESOLVE,
@@ -309,8 +309,7 @@ module ftm_session (
   // sequence control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= CLEAR;
-      ram_addr <= '0;
+      state <= IDLE;
       ram_ce <= 1'b0;
       ram_we <= 1'b0;
       ss_pending <= 1'b0;
@@ -332,35 +331,22 @@ module ftm_session (
       end
 
       case (state)
-        CLEAR: begin
-          ram_ce <= 1'b1;
-          ram_we <= 1'b1;
-          if (ram_ce) begin
-            ram_addr <= ram_addr + 8'd1;
-          end
-          if (ram_ce && (ram_addr == 8'hFF)) begin
-            ram_ce <= 1'b0;
-            ram_we <= 1'b0;
-            state <= IDLE;
-          end
-        end
-
         IDLE: begin
           if (ev_take) begin
             state <= MATCH;
           end else if (take_desc_expire) begin
-                  desc_aged <= 1'b1;
+            desc_aged <= 1'b1;
             ram_addr <= desc_entry_session;
             ram_ce <= 1'b1;
             state <= READ;
           end else if (take_ev_expire) begin
-                  ev_aged <= 1'b1;
+            ev_aged <= 1'b1;
           end else if (take_software) begin
-                  ram_addr <= ss_addr[10:3];
+            ram_addr <= ss_addr[10:3];
             ram_ce <= 1'b1;
             state <= READ;
           end else if (desc_take) begin
-                  if (desc_data[63:62] == 2'd0) begin
+            if (desc_data[63:62] == 2'd0) begin
               state <= MATCH;
             end else begin
               ram_addr <= desc_data[59:52];
@@ -525,10 +511,6 @@ module ftm_session (
   // record datapath
   always_ff @(posedge clk) begin
     case (state)
-      CLEAR: begin
-        record <= '0;
-      end
-
       CAPTURE: begin
         record <= {rdata_high, rdata_low};
       end

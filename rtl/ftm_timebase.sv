@@ -1,8 +1,9 @@
 // Time base: sample counts to picosecond event times, the disciplined counter and the TSF
 //
-// Every header count is extended to 64 bits. A received header is queued until its first-path
-// result arrives and also drives the PI loop of the picosecond counter; a transmitted header
-// gives its event at once. One shared constant multiplier scales counts by 6250 ps, and a small
+// Headers enter a four-entry queue that stamps each with ps_now and the TSF, and every header
+// count is extended to 64 bits. A received header then waits for its first-path result and
+// drives the PI loop of the picosecond counter with its stamp; a transmitted header gives its
+// event at once. One shared constant multiplier scales counts by 6250 ps, and a small
 // sequencer runs one job at a time (a header or a first-path result), so jobs never meet there.
 module ftm_timebase (
   input  logic         clk,
@@ -74,15 +75,35 @@ module ftm_timebase (
   logic [47:0]  previous_count;
   logic [15:0]  count_high;
   logic [15:0]  next_high;
+  // only the sign of the step is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0]  count_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         count_behind;
+  logic         count_lower;
+  logic         count_seen;
   logic [63:0]  ext;
 
-  // pending received headers, entry 0 oldest
-  logic [1:0]   queue_count;
-  logic [63:0]  queue_ext [2];
-  logic [7:0]   queue_seq [2];
-  logic [63:0]  queue_tsf [2];
+  // header queue, in arrival order
+  logic [3:0]   queue_valid;
+  logic [3:0]   queue_rx;
+  logic [3:0]   queue_tx;
+  logic [7:0]   queue_seq [4];
+  logic [47:0]  queue_count [4];
+  logic [63:0]  queue_ps [4];
+  logic [63:0]  queue_tsf [4];
+  logic [1:0]   queue_write;
+  logic [1:0]   queue_read;
   logic         queue_push;
-  logic         queue_pop;
+  logic         receive_waiting;
+
+  // pending received headers, entry 0 oldest
+  logic [1:0]   pending_count;
+  logic [63:0]  pending_ext [2];
+  logic [7:0]   pending_seq [2];
+  logic [63:0]  pending_tsf [2];
+  logic         pending_push;
+  logic         pending_pop;
 
   // first-path results in arrival order; data of the one non-void result
   logic [3:0]   order_void;
@@ -136,30 +157,94 @@ module ftm_timebase (
   logic         step_valid;
   logic signed [63:0] shifted;
 
+  // Header queue
+  // Each header is stamped with ps_now and tsf_now as it enters, so its time does not depend on how
+  // long it waits for the sequencer.
+  assign hdr_ready = !(&queue_valid);
+  assign queue_push = hdr_valid && hdr_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= 4'd0;
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (queue_push && queue_write == i[1:0]) begin
+          queue_valid[i] <= 1'b1;
+        end else if (header_take && queue_read == i[1:0]) begin
+          queue_valid[i] <= 1'b0;
+        end
+      end
+      if (queue_push) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (header_take) begin
+        queue_read <= queue_read + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (queue_push && queue_write == i[1:0]) begin
+        queue_rx[i] <= hdr_rx;
+        queue_tx[i] <= !hdr_rx && hdr_type == TYPE_TX;
+        queue_seq[i] <= hdr_seq;
+        queue_count[i] <= hdr_count;
+        queue_ps[i] <= ps_now;
+        queue_tsf[i] <= tsf_now;
+      end
+    end
+  end
+
   // Header take
-  assign hdr_ready = state == IDLE && !result_pending && !ev_valid;
-  assign header_take = hdr_valid && hdr_ready;
-  assign result_start = state == IDLE && result_pending && !ev_valid;
+  // A waiting result goes ahead of queued headers, except while a received header waits at or in the
+  // queue. A result in that time may be the void one of that header's own frame, and it must not pop
+  // the pending header ahead of it.
+  assign receive_waiting = (|(queue_valid & queue_rx)) || (hdr_valid && hdr_rx);
+  assign header_take = state == IDLE && (|queue_valid) && !ev_valid && (!result_pending || receive_waiting);
+  assign result_start = state == IDLE && result_pending && !ev_valid && !receive_waiting;
 
   always_ff @(posedge clk) begin
     if (header_take) begin
-      header_rx <= hdr_rx;
-      header_tx <= !hdr_rx && hdr_type == TYPE_TX;
-      header_seq <= hdr_seq;
-      header_count <= hdr_count;
-      header_tsf <= tsf_now;
-      header_ps <= ps_now;
+      header_rx <= queue_rx[queue_read];
+      header_tx <= queue_tx[queue_read];
+      header_seq <= queue_seq[queue_read];
+      header_count <= queue_count[queue_read];
+      header_tsf <= queue_tsf[queue_read];
+      header_ps <= queue_ps[queue_read];
     end
   end
 
   // Count extension, on every header
-  assign next_high = (header_count < previous_count) ? count_high + 16'd1 : count_high;
+  // A count is placed in the epoch that brings it nearest the latest count seen, so a header that
+  // comes after one of a later frame (a transmitted header ahead of a received one) moves no epoch.
+  // Only a step of 2^47 samples or more across the 48-bit boundary is a wrap. A count behind the
+  // latest one does not become the latest.
+  assign count_step = header_count - previous_count;
+  assign count_behind = count_step[47];
+  assign count_lower = header_count < previous_count;
+
+  always_comb begin
+    if (!count_seen) begin
+      next_high = 16'd0;
+    end else if (!count_behind && count_lower) begin
+      next_high = count_high + 16'd1;
+    end else if (count_behind && !count_lower) begin
+      next_high = count_high - 16'd1;
+    end else begin
+      next_high = count_high;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      count_seen <= 1'b0;
       previous_count <= 48'd0;
       count_high <= 16'd0;
-    end else if (state == EXTEND) begin
+    end else if (state == EXTEND && (!count_seen || !count_behind)) begin
+      count_seen <= 1'b1;
       previous_count <= header_count;
       count_high <= next_high;
     end
@@ -181,7 +266,7 @@ module ftm_timebase (
       case (state)
         IDLE: begin
           if (result_start) begin
-            state <= (!result_void && queue_count != 2'd0) ? RESULT_ISSUE : IDLE;
+            state <= (!result_void && pending_count != 2'd0) ? RESULT_ISSUE : IDLE;
           end else if (header_take) begin
             state <= EXTEND;
           end
@@ -240,53 +325,53 @@ module ftm_timebase (
     end
   end
 
-  // Pending queue
-  assign queue_push = state == HEADER_ISSUE && header_rx;
-  assign queue_pop = result_start && queue_count != 2'd0;
+  // Pending headers
+  assign pending_push = state == HEADER_ISSUE && header_rx;
+  assign pending_pop = result_start && pending_count != 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= 2'd0;
+      pending_count <= 2'd0;
       hdr_overrun <= 1'b0;
     end else begin
-      hdr_overrun <= queue_push && queue_count == 2'd2;
-      if (queue_push && queue_count != 2'd2) begin
-        queue_count <= queue_count + 2'd1;
-      end else if (queue_pop) begin
-        queue_count <= queue_count - 2'd1;
+      hdr_overrun <= pending_push && pending_count == 2'd2;
+      if (pending_push && pending_count != 2'd2) begin
+        pending_count <= pending_count + 2'd1;
+      end else if (pending_pop) begin
+        pending_count <= pending_count - 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      if (queue_count == 2'd0) begin
-        queue_ext[0] <= ext;
-        queue_seq[0] <= header_seq;
-        queue_tsf[0] <= header_tsf;
+    if (pending_push) begin
+      if (pending_count == 2'd0) begin
+        pending_ext[0] <= ext;
+        pending_seq[0] <= header_seq;
+        pending_tsf[0] <= header_tsf;
       end else begin
-        if (queue_count == 2'd2) begin
-          queue_ext[0] <= queue_ext[1];
-          queue_seq[0] <= queue_seq[1];
-          queue_tsf[0] <= queue_tsf[1];
+        if (pending_count == 2'd2) begin
+          pending_ext[0] <= pending_ext[1];
+          pending_seq[0] <= pending_seq[1];
+          pending_tsf[0] <= pending_tsf[1];
         end
-        queue_ext[1] <= ext;
-        queue_seq[1] <= header_seq;
-        queue_tsf[1] <= header_tsf;
+        pending_ext[1] <= ext;
+        pending_seq[1] <= header_seq;
+        pending_tsf[1] <= header_tsf;
       end
-    end else if (queue_pop) begin
-      queue_ext[0] <= queue_ext[1];
-      queue_seq[0] <= queue_seq[1];
-      queue_tsf[0] <= queue_tsf[1];
+    end else if (pending_pop) begin
+      pending_ext[0] <= pending_ext[1];
+      pending_seq[0] <= pending_seq[1];
+      pending_tsf[0] <= pending_tsf[1];
     end
   end
 
   // Result job: chain 0 is issued from the queue head in the start cycle
   always_ff @(posedge clk) begin
     if (result_start) begin
-      job_ext <= queue_ext[0];
-      job_seq <= queue_seq[0];
-      job_tsf <= queue_tsf[0];
+      job_ext <= pending_ext[0];
+      job_seq <= pending_seq[0];
+      job_tsf <= pending_tsf[0];
       job_chain <= 2'd1;
     end else if (state == RESULT_ISSUE) begin
       job_chain <= job_chain + 2'd1;
@@ -294,7 +379,7 @@ module ftm_timebase (
   end
 
   assign issue_chain = (state == RESULT_ISSUE) ? job_chain : 2'd0;
-  assign issue_ext = (state == RESULT_ISSUE) ? job_ext : queue_ext[0];
+  assign issue_ext = (state == RESULT_ISSUE) ? job_ext : pending_ext[0];
 
   // An undetected chain is scaled with no tap and no fraction, which gives chain 0 its
   // no-detection time.
@@ -330,7 +415,7 @@ module ftm_timebase (
     end else begin
       if (state == HEADER_ISSUE) begin
         tag[0] <= header_rx ? TAG_LOOP : TAG_TRANSMIT;
-      end else if ((result_start && !result_void && queue_count != 2'd0) || state == RESULT_ISSUE) begin
+      end else if ((result_start && !result_void && pending_count != 2'd0) || state == RESULT_ISSUE) begin
         tag[0] <= TAG_RECEIVE;
       end else begin
         tag[0] <= TAG_NONE;

@@ -113,6 +113,11 @@ module ftm_top (
   logic [7:0]  hdr_seq;
   logic [47:0] hdr_count;
 
+  // window to registers
+  logic        hdr_late;
+  logic        frame_valid;
+  logic [15:0] frame_cycles;
+
   // window to IFFT
   logic        slot_valid;
   logic        slot_start;
@@ -208,32 +213,35 @@ module ftm_top (
   );
 
   ftm_window u_window (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n_core),
-    .scan_en     (scan_en),
-    .word_valid  (word_valid),
-    .word_ready  (word_ready),
-    .word_data   (word_data),
-    .word_header (word_header),
-    .word_last   (word_last),
-    .abort       (ingress_abort),
-    .hdr_valid   (hdr_valid),
-    .hdr_ready   (hdr_ready),
-    .hdr_rx      (hdr_rx),
-    .hdr_type    (hdr_type),
-    .hdr_seq     (hdr_seq),
-    .hdr_count   (hdr_count),
-    .slot_valid  (slot_valid),
-    .slot_start  (slot_start),
-    .slot_tag    (slot_tag),
-    .slot_re     (slot_re),
-    .slot_im     (slot_im),
-    .wt_req      (wt_req),
-    .wt_write    (wt_write),
-    .wt_addr     (wt_addr),
-    .wt_wdata    (wt_wdata),
-    .wt_ack      (wt_ack),
-    .wt_rdata    (wt_rdata)
+    .clk          (core_clk),
+    .rst_n        (core_rst_n_core),
+    .scan_en      (scan_en),
+    .word_valid   (word_valid),
+    .word_ready   (word_ready),
+    .word_data    (word_data),
+    .word_header  (word_header),
+    .word_last    (word_last),
+    .abort        (ingress_abort),
+    .hdr_valid    (hdr_valid),
+    .hdr_ready    (hdr_ready),
+    .hdr_rx       (hdr_rx),
+    .hdr_type     (hdr_type),
+    .hdr_seq      (hdr_seq),
+    .hdr_count    (hdr_count),
+    .hdr_late     (hdr_late),
+    .slot_valid   (slot_valid),
+    .slot_start   (slot_start),
+    .slot_tag     (slot_tag),
+    .slot_re      (slot_re),
+    .slot_im      (slot_im),
+    .wt_req       (wt_req),
+    .wt_write     (wt_write),
+    .wt_addr      (wt_addr),
+    .wt_wdata     (wt_wdata),
+    .wt_ack       (wt_ack),
+    .wt_rdata     (wt_rdata),
+    .frame_valid  (frame_valid),
+    .frame_cycles (frame_cycles)
   );
 
   ftm_ifft u_ifft (
@@ -413,7 +421,10 @@ module ftm_top (
     .ev_aged       (ev_aged),
     .desc_aged     (desc_aged),
     .rpt_dropped   (rpt_dropped),
-    .hdr_overrun   (hdr_overrun)
+    .hdr_overrun   (hdr_overrun),
+    .hdr_late      (hdr_late),
+    .frame_valid   (frame_valid),
+    .frame_cycles  (frame_cycles)
   );
 
   ftm_fab_pipe u_fab_pipe (

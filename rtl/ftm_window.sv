@@ -1,7 +1,7 @@
 // Window between the ingress FIFO and the IFFT. Headers go to the time base
-// through a one-word register. Each tone word of a received frame gives two slots,
-// even bin first, and every tone is scaled by its weight from the weight RAM, which
-// is read once per word; after the last tone a block of 512 zero slots drains the
+// through a one-word register, one a cycle. Each tone word of a received frame gives
+// two slots, even bin first, and every tone is scaled by its weight from the weight RAM,
+// which is read once per word; after the last tone a block of 512 zero slots drains the
 // IFFT. Software reaches the weight RAM in the cycles that the frame leaves free.
 module ftm_window (
   input  logic        clk,
@@ -23,6 +23,7 @@ module ftm_window (
   output logic [7:0]  hdr_type,
   output logic [7:0]  hdr_seq,
   output logic [47:0] hdr_count,
+  output logic        hdr_late,
 
   output logic        slot_valid,
   output logic        slot_start,
@@ -37,7 +38,9 @@ module ftm_window (
   output logic        wt_ack,
   output logic [31:0] wt_rdata,
 
-  output logic        void_event
+  output logic        void_event,
+  output logic        frame_valid,
+  output logic [15:0] frame_cycles
 );
 
   localparam logic [7:0] TYPE_RX    = 8'h01;
@@ -63,13 +66,16 @@ module ftm_window (
   logic [8:0]  flush_count;
   logic        abort_frame;
   logic        last_slot;
+  logic        header_waited;
+  logic        tone_first;
+  logic [15:0] frame_timer;
 
   // ---------------------------------------------------------------------------
   // Word intake
   // ---------------------------------------------------------------------------
 
   // A received-frame header waits until the previous flush block has gone in.
-  assign take_header = rst_n && word_valid && word_header && !abort && !hdr_valid &&
+  assign take_header = rst_n && word_valid && word_header && !abort && (!hdr_valid || hdr_ready) &&
                        (word_data[63:56] != TYPE_RX || state == IDLE);
   assign take_tone   = rst_n && word_valid && !word_header && !abort && state == FRAME &&
                        (!tone_busy || (tone_odd && !tone_last));
@@ -85,6 +91,19 @@ module ftm_window (
       hdr_valid <= 1'b1;
     end else if (hdr_ready) begin
       hdr_valid <= 1'b0;
+    end
+  end
+
+  // Late headers
+  // A header word that is not taken in its first cycle at the input is late. The flag follows the
+  // word at the input, so a header that a drain discards leaves no late pulse behind.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_waited <= 1'b0;
+      hdr_late      <= 1'b0;
+    end else begin
+      header_waited <= word_valid && word_header && !take_header;
+      hdr_late      <= take_header && header_waited;
     end
   end
 
@@ -152,6 +171,34 @@ module ftm_window (
       tone_word  <= word_data;
       tone_index <= tone_count;
       tone_last  <= word_last;
+    end
+  end
+
+  // Frame time
+  // Cycles from taking tone 0 to taking the last tone, saturating. A frame whose last tone is taken
+  // is complete, because the ingress aborts only a frame that still has tones to come.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tone_first  <= 1'b0;
+      frame_valid <= 1'b0;
+    end else begin
+      frame_valid <= take_tone && word_last;
+      if (take_header && word_data[63:56] == TYPE_RX) begin
+        tone_first <= 1'b1;
+      end else if (take_tone) begin
+        tone_first <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_tone && tone_first) begin
+      frame_timer <= 16'd1;
+    end else if (state == FRAME && frame_timer != 16'hFFFF) begin
+      frame_timer <= frame_timer + 16'd1;
+    end
+    if (take_tone && word_last) begin
+      frame_cycles <= frame_timer;
     end
   end
 

@@ -32,18 +32,36 @@ class Event:
 
 
 class CountExtender:
-    """ext = {hi16, count48}; hi16 counts every decrease of the 48-bit count."""
+    """ext = {hi16, count48}, in the epoch nearest the latest count seen.
+
+    A step of less than 2^47 forward across the 48-bit boundary is a wrap (hi16 + 1). A count up to
+    2^47 behind the latest one keeps its epoch (hi16 - 1 when it lies before the boundary) and does
+    not become the latest.
+    """
 
     def __init__(self):
         self.high = 0
         self.previous = 0
+        self.seen = False
 
     def extend(self, count48):
         count48 &= MASK48
-        if count48 < self.previous:
-            self.high = (self.high + 1) & 0xFFFF
-        self.previous = count48
-        return (self.high << 48) | count48
+        if not self.seen:
+            self.seen = True
+            self.high = 0
+            self.previous = count48
+            return count48
+        step = (count48 - self.previous) & MASK48
+        behind = bool(step >> 47)
+        high = self.high
+        if not behind and count48 < self.previous:
+            high = (self.high + 1) & 0xFFFF
+        elif behind and count48 > self.previous:
+            high = (self.high - 1) & 0xFFFF
+        if not behind:
+            self.high = high
+            self.previous = count48
+        return (high << 48) | count48
 
 
 def chain_toa(ext, tap, frac, cal_ps):

@@ -45,9 +45,12 @@ def main():
     count = 2**48 - 5_000_000
     seq = 0
 
-    def header(kind):
+    def header(kind, at=None):
         nonlocal count, seq, overruns
-        count = (count + rng.randint(1, 3_000_000)) & tb.MASK48
+        if at is None:
+            count = (count + rng.randint(1, 3_000_000)) & tb.MASK48
+        else:
+            count = at & tb.MASK48
         seq = (seq + 1) & 0xFF
         htype = {"rx": 0x01, "tx": 0x02, "other": rng.choice([0x00, 0x03, 0x7F, 0xFF])}[kind]
         e = ext.extend(count)
@@ -111,6 +114,21 @@ def main():
             result(void=rng.random() < 0.1)
     while queue:
         result()
+    # out of order: a transmitted header of a later frame ahead of a received one keeps the epoch
+    latest = count
+    header("tx", latest + 2_000_000)
+    header("rx", latest + 1_000_000)
+    result()
+    header("rx", latest + 3_000_000)
+    result()
+    # two forward steps of just under 2^47 up to the next wrap, across it, and one count from before it
+    latest = count
+    header("tx", latest + 2**47 - 1)
+    header("tx", latest + 2**48 - 10_000_000)
+    header("tx", latest + 2**48 + 1_000)
+    header("rx", latest + 2**48 - 5_000)
+    result()
+    header("tx", latest + 2**48 + 2_000)
 
     os.makedirs(out, exist_ok=True)
     with open(os.path.join(out, "tb_ops.hex"), "w") as f:

@@ -15,6 +15,7 @@ module window_ram (
   output logic [7:0]  hdr_type,
   output logic [7:0]  hdr_seq,
   output logic [47:0] hdr_count,
+  output logic        hdr_late,
   output logic        slot_valid,
   output logic        slot_start,
   output logic [3:0]  slot_tag,
@@ -26,7 +27,9 @@ module window_ram (
   input  logic [31:0] wt_wdata,
   output logic        wt_ack,
   output logic [31:0] wt_rdata,
-  output logic        void_event
+  output logic        void_event,
+  output logic        frame_valid,
+  output logic [15:0] frame_cycles
 );
 
   ftm_window u_window (.*);
