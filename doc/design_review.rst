@@ -348,3 +348,162 @@ arrival query at SS and FF) and ran no bench or flow.
        1.1 build the nearer half of that net read 122.4 ps at FF, and the worst pin of the block 300.2
        ps at SS (Dalaman-FTM run records, Release 1.1).
      - signoff electrical (slew at SS, TT and FF)
+
+
+Release 1.2
+===========
+
+Release 1.2 changes the function of the block to fix findings 37 to 41, which are faults of release 1.1.
+They were found by reading the RTL of release 1.1 against the specification and the interface
+specification, together with an earlier plan for area recovery that was read against the same RTL and
+its bench. That plan was withdrawn before it was filed, because the causes it named did not account for
+the area that its target needed. The fixes of 37 to 40 are in the specification and the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 8 24 24 20
+
+   * - No.
+     - Finding
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - 37
+     - A header's time depends on the time base's queue
+     - Serious
+     - The time base sampled ``ps_now`` and the TSF when its sequencer took a header. A received header
+       just behind a transmitted one waited about 7 cycles for the transmitted header's job, and up to
+       about 12 more while the session unit finished an update. Its ``loop_err`` was then 6 to 17 ns
+       off, and with the loop on the counter stepped by half of that. The specification allows one core
+       cycle of variation, and the bench's 20 ns loop bound did not see it.
+     - A header queue of four entries in front of the sequencer stamps each header with ``ps_now`` and
+       the TSF of the cycle in which it enters, and the sequencer uses the stamps. The window hands on
+       header words as fast as the ingress read side gives them, so the latency from the port is fixed
+       (11 or 12 core cycles with the clock phase) for every header spacing that the
+       interface allows. A header that waited at the window's input is counted in HEADERS_LATE and sets
+       IRQ_STATUS[7].
+     - ``timing``, ftm_timebase_tb.sv
+   * - 38
+     - The session records were cleared after every core reset
+     - Serious
+     - The session unit wrote all 256 records to zero after each core reset, 256 cycles before its first
+       input, while the specification's reset table and the interface specification say a core reset
+       keeps the SRAM contents. After a watchdog reset software would find its peer addresses,
+       parameters and filter states gone.
+     - No reset clears the records. The clearing state is removed, and the unit takes inputs from the
+       first cycle after its reset. The pending tables are still cleared, and an exchange in flight
+       starts again with the new-exchange bit.
+     - ``reset_core``
+   * - 39
+     - The frame time was measured at the stimulus
+     - Moderate
+     - The workload run computed ``FIGURE frame_cycles`` from the PHY model's own pace, not at the
+       ingress read side where the specification defines it. A core that took longer over a frame than
+       the PHY would not show in the figure.
+     - FRAME_CYCLES (0x05C) holds the largest count of core cycles from tone word 0 to tone word 1,023
+       of a complete frame leaving the ingress. The workload run prints the figure from that register
+       and checks it against its estimate from the PHY model's pace.
+     - ``workload``
+   * - 40
+     - The interface specification gave no header or descriptor rate
+     - Moderate
+     - About 170 transmitted headers back to back overflow the ingress FIFO, and a header that finds
+       the time base busy is late by its wait. Nothing told the PHY or the MAC what they may send.
+     - The interface specification states the rates: bursts of up to 4 header words back to back and
+       at most 4 headers in any 256 core cycles, descriptors paced by ``mac_desc_ready``, and 8 waiting
+       entries in each pending table, a ninth evicting the oldest.
+     - ``timing``
+   * - 41
+     - The unit benches ran in neither CI nor the sign-off build
+     - Moderate
+     - ``make unit`` was called by neither ``.ci/run`` nor ``make signoff``, so a fault that only a unit
+       bench reaches would pass both.
+     - ``make unit`` is a step of ``make ci``, which ``.ci/run`` runs, and of ``make signoff``.
+     - ``.ci/run``, ``make signoff``
+
+
+A read-through of the whole release 1.1 RTL against the specification and the interface specification,
+unit by unit, came next. It worked through back-to-back frames, headers around a received frame, abort
+markers, descriptors and software accesses during updates, resets in mid-frame and in mid-report, shift,
+counter races, the TSF crossing, a full report FIFO and table eviction. The IFFT, the Booth multipliers
+and the first-path threshold were not read in it. Findings 42 to 48 come from it, and 43 from a case that
+it worked through on the new header queue. 42 and 43 are fixed in the RTL. The others are moderate or
+minor and are fixed in the documents, because they lie beyond the interface's rates or concern what a
+register reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 8 24 24 20
+
+   * - No.
+     - Finding
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - 42
+     - Any lower header count was taken as a wrap of the 48-bit count
+     - Serious
+     - A received header with count 0x0000_0100_0000 follows a transmitted header with count
+       0x0000_0100_1000, whose frame started later but whose header came first. hi16 moved by one, every
+       later time was 2^48 x 6,250 ps off, the loop error saturated, and a locked counter stepped by about
+       1 ms a frame until the loop was switched off.
+     - A count is placed in the epoch nearest the latest count seen. Only a step of under 2^47 forward
+       across the boundary is a wrap, and a count behind the latest keeps its epoch and does not become
+       the latest. The model follows the same rule.
+     - model/test_model.py, ftm_timebase_tb.sv (events mode, out-of-order counts and a count from before
+       the boundary; seven event mismatches with the release 1.1 rule)
+   * - 43
+     - A void result could overtake its own header in the header queue
+     - Moderate
+     - Results went ahead of queued headers. A frame cut just after its header gives a void result about
+       45 core cycles later, while the header can wait up to about 35 cycles in the queue within the rate
+       bound. With a smaller margin the void result would pop an older received header from the result
+       queue, and every later result would pair with the wrong header. No failing case was found inside
+       the bound; the margin was about 10 cycles.
+     - Results wait while a received header is in the header queue or at its input.
+     - Not covered by a directed test
+   * - 44
+     - A software access to a record waits behind every waiting event
+     - Moderate
+     - Four kind 0 descriptors wait, and their events arrive as the time base paces them. A SESSION_WORD
+       read requested just after the first event is answered after 55 core cycles, while the interface
+       specification promised at most one update (25 cycles).
+     - Events keep their priority, because the 25-cycle bound on a paired event's report sets the
+       session's share of the latency budget. The interface specification states the rule and the bound
+       within the header rate, at most 13 updates or about 160 core cycles.
+     - [[R1_TEST]]
+   * - 45
+     - An overflow or framing error drains the whole ingress FIFO
+     - Moderate
+     - 200 transmitted headers back to back with a slow reader: header 178 overflows, and headers 43 to
+       177, complete and queued, are lost while OVERFLOWS reads 1.
+     - Beyond the word rate, the gap and the header rate only. The interface specification states that
+       complete headers queued ahead of the bad word are lost and not counted.
+     - ``errors`` (the overflow and framing cases of release 1.1)
+   * - 46
+     - The TSF path keeps sampling through a core reset
+     - Minor
+     - The interface specification said that TSF sampling stops in a core reset and that TSF_LO reads 0
+       after it until two samples agree. The TSF path has no reset, and the first read returns the MAC's
+       TSF.
+     - The interface specification states what the RTL does.
+     - None needed beyond the document
+   * - 47
+     - The ingress read side gives at most two words in three core cycles
+     - Minor
+     - Finding 37's first wording said header words leave the ingress one a cycle. With a standing backlog
+       they leave two in three cycles. At the PHY's rate the latency stays within one core cycle, 7.76 to
+       8.75 core cycles from port to window over 14 phases.
+     - The specification states the read rate and the measured latency.
+     - ``timing``
+   * - 48
+     - What a ctl reset does to the new registers was not stated
+     - Minor
+     - The counters are cleared by a ctl reset too, and the core-side decode of release 1.1 covered only
+       0x040 to 0x054, so the two new registers would have read 0 with OKAY during a core reset.
+     - The decode covers 0x040 to 0x05C, and the interface specification names HEADERS_LATE and
+       FRAME_CYCLES among what a ctl reset clears.
+     - ftm_regs_tb.sv

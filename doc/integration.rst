@@ -287,8 +287,8 @@ cycle. In short:
    * - core_rst_n
      - PHY words dropped and not counted. ``mac_desc_ready`` and ``mac_rpt_valid`` low, and a report
        being read is cut, ``mac_rpt_valid`` falling before ``mac_rpt_last``. AXI accesses to the
-       weights, the sessions, the event counters, TIME, LOOP_ERROR and TSF answer SLVERR. ``irq`` keeps
-       its value.
+       weights, the sessions, the event counters, FRAME_CYCLES, TIME, LOOP_ERROR and TSF answer SLVERR.
+       ``irq`` keeps its value.
      - The ingress restarts at the next ``phy_sof`` word. Software waits for STATUS[0] = 0.
    * - ctl_rst_n
      - AXI ready and valid outputs low, transfers in flight end with no response, ``irq`` low. The SoC
@@ -534,3 +534,26 @@ the netlists in OpenROAD, each timing model in OpenSTA with the block as a cell 
 and each SDC on the routed netlist, where every query must find its object and every exception must have
 its reason. It then checks (``make handoff-fail``) that each read-back fails on a copy of its view with
 one planted fault.
+
+
+Changes in release 1.2
+======================
+
+Release 1.2 changes the block's function as software, the PHY and the MAC see it. The Dalaman-FTM
+specification and interface specification give the details.
+
+- A header's time is taken when it enters the time base's header queue, 11 or 12 core cycles
+  after the phy_clk edge that takes the header word at the port, with the phase of phy_clk to core_clk.
+  Software includes the nominal 11.5 cycles (10,222 ps) in RX_DELAY.
+- A header count that is lower than the latest one is no longer taken as a 48-bit wrap. Only a step of
+  under 2^47 forward across the boundary is, so a transmitted header of a later frame may come ahead of a
+  received one.
+- A core reset keeps the session records, as it keeps the weights, so software does not write them
+  again after one. An exchange that was in flight starts again with a descriptor that has the
+  new-exchange bit set.
+- The block is built for bursts of up to 4 header words back to back and at most 4 headers in any 256
+  core cycles. Descriptors are paced by ``mac_desc_ready``, and up to 8 kind 0 descriptors and 8 events
+  wait to pair.
+- Two registers are added, HEADERS_LATE at 0x058 (headers that had to wait, beyond that rate) and
+  FRAME_CYCLES at 0x05C (the longest received frame at the ingress read side, in core cycles), and
+  IRQ_STATUS and IRQ_ENABLE gain bit 7, header late.

@@ -304,9 +304,9 @@ that starts at sample 16,000,000, which is 100 ms on the sample clock. Tone word
 
 The PHY sends at most 7 valid words in any 8 consecutive phy_clk cycles. It leaves at least 1 us between
 the last word of a received frame and the header of the next received frame. Transmitted-frame headers
-may come at any time between frames. A received-frame header is presented at the port exactly RX_DELAY
-after the sample that its count names. RX_DELAY is fixed by the PHY and written to the RX_DELAY register
-by software.
+may come at any time between frames, within the header rate given under Where requests meet, Header and
+descriptor rates. A received-frame header is presented at the port exactly RX_DELAY after the sample that
+its count names. RX_DELAY is fixed by the PHY and written to the RX_DELAY register by software.
 
 
 MAC interface
@@ -455,9 +455,13 @@ to SESSION_WORD7.
      - t1 to t4, low 32 bits of the time in ps
 
 
-No reset clears the session records or the weight RAM. Their contents are unknown after power-up, so
-software writes all weights and the records it uses before it enables traffic. A record whose filter
-state is 0 takes the next RTT as its state.
+No reset clears the session records or the weight RAM. A core reset is the recovery for the datapath,
+after a watchdog for example, and the records hold software's configuration, which it expects to find
+afterwards, as it does the weights. Software therefore does nothing to the records after a core reset.
+An exchange in flight loses its pending entries and starts again with the next descriptor that has the
+new-exchange bit set. The contents are unknown after power-up, so software writes all weights and the
+records it uses before it enables traffic. A record whose filter state is 0 takes the next RTT as its
+state.
 
 
 Registers
@@ -497,7 +501,7 @@ arrived. A register byte whose strobe is 0 keeps its value. A write to the weigh
      - RW1C
      - 0x0
      - [0] overflow, [1] framing, [2] report dropped, [3] descriptor aged, [4] event aged, [5] void
-       frame, [6] header overrun
+       frame, [6] header overrun, [7] header late
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -563,6 +567,16 @@ arrived. A register byte whose strobe is 0 keeps its value. A write to the weigh
      - RO, write clears
      - 0x0
      - [15:0] count
+   * - 0x058
+     - HEADERS_LATE
+     - RO, write clears
+     - 0x0
+     - [15:0] count
+   * - 0x05C
+     - FRAME_CYCLES
+     - RO, write clears
+     - 0x0
+     - [15:0] largest frame length, core cycles
    * - 0x060
      - TIME_LO
      - RO
@@ -607,20 +621,25 @@ arrived. A register byte whose strobe is 0 keeps its value. A write to the weigh
 LOOP resets to kp_shift = 1 and ki_shift = 22. The default THRESHOLD makes the threshold six times the
 mean noise magnitude. STATUS[0] is 1 while the core domain's synchronized reset is asserted.
 
-The six counters count one per event and stop at 0xFFFF. IRQ_STATUS bits are set by the same events, and
-``irq`` is high, one ctl_clk cycle after the change, while any bit is set in both IRQ_STATUS and
-IRQ_ENABLE. Reading TIME_LO and then TIME_HI gives one consistent 64-bit time, and TSF_LO and TSF_HI
-likewise.
+The seven counters count one per event and stop at 0xFFFF. IRQ_STATUS bits are set by the same events,
+and ``irq`` is high, one ctl_clk cycle after the change, while any bit is set in both IRQ_STATUS and
+IRQ_ENABLE. HEADERS_LATE counts the headers that had to wait at the window's input (Where requests meet,
+Header and descriptor rates), and IRQ_STATUS[7] is set by the same event. FRAME_CYCLES holds a maximum,
+not a count. It is the largest number of core cycles from the first to the last tone word of one received
+frame leaving the ingress, over the complete frames since the core reset or the last write to it, and
+stops at 0xFFFF. An aborted frame is not counted. Reading TIME_LO and then TIME_HI gives one consistent
+64-bit time, and TSF_LO and TSF_HI likewise.
 
 An unmapped address reads 0 with OKAY, and a write to it is ignored with OKAY. The weight and session
-windows, TIME_LO, TIME_HI, LOOP_ERROR, TSF_LO and TSF_HI answer SLVERR and do nothing while the core
-domain is in reset. Every other register keeps working during a core reset.
+windows, the seven counters, FRAME_CYCLES, TIME_LO, TIME_HI, LOOP_ERROR, TSF_LO and TSF_HI answer SLVERR
+and do nothing while the core domain is in reset. Every other register keeps working during a core reset.
 
 
 A write to ID, STATUS, TIME, LOOP_ERROR or TSF is ignored with OKAY. Reserved bits read 0 and ignore
 writes. ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are ignored. A write to a counter clears it whatever
-its data and strobes. The six event counters and LOOP_ERROR are kept in the core domain, so they answer
-SLVERR during a core reset and restart from zero after it.
+its data and strobes, and so does a write to FRAME_CYCLES. The seven event counters, FRAME_CYCLES and
+LOOP_ERROR are kept in the core domain, so they answer SLVERR during a core reset and restart from zero
+after it.
 
 
 Where requests meet
@@ -643,9 +662,12 @@ software write lands wholly before or wholly after any hardware update of the sa
 undoes the other. A software read returns the word as it was before or after an update.
 
 
-A software access waits for the hardware update in progress to finish and is then served before the next
-hardware update. It waits no more than one update (25 cycles) and delays the next update by the length of
-one access. Each 32-bit access is atomic, but the eight words of a record are not read or written as one.
+A software access waits for the hardware update in progress to finish. Events and expired descriptors
+that wait at that moment go first, so that a paired event reaches its report within 25 cycles, and the
+access is served at the first idle cycle after them. New descriptors are held off (``mac_desc_ready``
+low) while an access waits. Within the header rate below, at most 4 events and 8 expired descriptors can
+go first, so an access waits for at most 13 record updates, about 160 core cycles, and delays the next
+update by the length of one access. Each 32-bit access is atomic, but the eight words of a record are not read or written as one.
 SESSION_SELECT is taken when the access is accepted on AXI.
 
 AXI reads and writes together
@@ -661,11 +683,12 @@ Register writes and hardware events
 
 
 An IRQ_STATUS bit that is cleared by software in the same cycle as its event stays set, and the event is
-not lost. A counter cleared in the same cycle as an event reads 1 afterwards. IRQ_STATUS bits are set
-whether or not they are enabled. A configuration register takes effect in the core from the core edge
-after the ctl_clk edge that writes it. Which of the frames or events in flight at that moment see the old
-value and which the new one is free. Software therefore changes THRESHOLD, RX_DELAY, TX_OFFSET, CAL0 to
-CAL3 and LOOP between frames. AGE_LIMIT applies to all pending entries from the next age tick.
+not lost. A counter cleared in the same cycle as an event reads 1 afterwards, and FRAME_CYCLES written in
+the same cycle as a frame's update holds that frame's length. IRQ_STATUS bits are set whether or not they
+are enabled. A configuration register takes effect in the core from the core edge after the ctl_clk edge
+that writes it. Which of the frames or events in flight at that moment see the old value and which the
+new one is free. Software therefore changes THRESHOLD, RX_DELAY, TX_OFFSET, CAL0 to CAL3 and LOOP between
+frames. AGE_LIMIT applies to all pending entries from the next age tick.
 
 Descriptors and events
 ----------------------
@@ -691,6 +714,25 @@ same sequence number that arrive in the same cycle pair with each other unless a
 table matches first. Two descriptors naming the same sequence number pair with two events in order of
 arrival. A void frame gives no event, and its descriptor ages out.
 
+Header and descriptor rates
+---------------------------
+
+The block is built for headers of any type in bursts of up to 4 header words back to back, and at most 4
+headers in any 256 core cycles. Real traffic stays far below this. The PHY serves one radio, which sends
+or receives one PPDU at a time and gives at most one header per PPDU, and the shortest PPDU, a legacy
+preamble and SIG alone, lasts 20 us. Real headers therefore come at least 22,500 core cycles apart.
+
+Within the bound, a header enters the time base's header queue without waiting, and its time has the
+fixed latency from the port that the Dalaman-FTM specification gives under Time base. Beyond the bound, a
+header can find the queue full. It then waits at the window's input, is counted in HEADERS_LATE and sets
+IRQ_STATUS[7], and its time is late by its wait. Far beyond the bound, at about 170 header words back to
+back, the ingress FIFO overflows, which is counted in OVERFLOWS like any other overflow.
+
+Descriptors are paced by ``mac_desc_ready``, one per crossing handshake, which takes 5
+mac_clk cycles (4 to 6 with the phase of the two clocks, and longer while the session unit is busy), and none is lost. At most 8 kind 0 descriptors wait for their events. A ninth evicts the
+oldest, which is reported with kind 3 and counted in DESCRIPTORS_AGED. Events are held the same way. At
+most 8 wait for their descriptors, and a ninth evicts the oldest, which is counted in EVENTS_AGED.
+
 Full report FIFO
 ----------------
 
@@ -705,15 +747,17 @@ Ingress overflow and framing errors
 -----------------------------------
 
 An overflow is a valid word that arrives while the ingress FIFO is full, which happens only when the PHY
-breaks its rate or its 1 us gap. A framing error is a ``phy_sof`` word where a tone is expected, or a
-word without ``phy_sof`` where a header is expected. In both cases the rest of the frame is dropped, the
-error is counted (OVERFLOWS or FRAMING_ERRORS) and sets its IRQ_STATUS bit, and the core side discards
-its partial frame and drains the FIFO through a toggle handshake. Writing resumes at the next ``phy_sof``
-word after that handshake has completed. The misplaced ``phy_sof`` word of a framing error is itself
-dropped. If the cut frame was a received frame whose header had reached the window, it gives a void
-result and counts once in VOID_FRAMES, and a descriptor that names it ages out. A word without
-``phy_sof`` that arrives while no frame is in progress is dropped and counted as a framing error, with
-nothing to discard.
+breaks its word rate or its 1 us gap, or sends headers far beyond the header rate. A framing error is a
+``phy_sof`` word where a tone is expected, or a word without ``phy_sof`` where a header is expected. In
+both cases the rest of the frame is dropped, the error is counted (OVERFLOWS or FRAMING_ERRORS) and sets
+its IRQ_STATUS bit, and the core side discards its partial frame and drains the FIFO through a toggle
+handshake. The drain empties the whole FIFO, so complete header words that were still queued ahead of
+the bad word are lost too, and they are not counted. This happens only beyond the word rate, the 1 us gap
+or the header rate. Writing resumes at the next ``phy_sof`` word after that handshake has completed. The misplaced
+``phy_sof`` word of a framing error is itself dropped. If the cut frame was a received frame whose header
+had reached the window, it gives a void result and counts once in VOID_FRAMES, and a descriptor that
+names it ages out. A word without ``phy_sof`` that arrives while no frame is in progress is dropped and
+counted as a framing error, with nothing to discard.
 
 
 Every error counts once. Words dropped while the write side waits for the next ``phy_sof`` are not
@@ -770,7 +814,7 @@ core_rst_n and mac_rst_n, phy_clk for phy_rst_n, ctl_clk for ctl_rst_n, fab_clk 
      - ``mac_rpt_valid`` low, FIFO emptied
      - No effect
    * - MAC TSF
-     - Sampling stops
+     - Sampling goes on
      - No effect
      - No effect
      - TSF register held at 0
@@ -794,13 +838,14 @@ core_rst_n and mac_rst_n, phy_clk for phy_rst_n, ctl_clk for ctl_rst_n, fab_clk 
      - Forwards
      - Reads zero
 
-A core reset loses the frame in flight, the pending events and descriptors, the header queue and the
-reports not yet read. The counter, the loop and the count extension restart from zero. A report that the
-MAC was reading is cut short, ``mac_rpt_valid`` falling before ``mac_rpt_last``. A ctl reset returns the
-registers, counters and IRQ_STATUS bits to their reset values, and the core units carry on with the reset
-configuration. A phy reset aborts a received frame in flight, which gives a void result. A mac reset
-loses the descriptor in the crossing and the reports in the FIFO, cuts a report that is being read, and
-reports made while it lasts are dropped and counted in REPORTS_DROPPED.
+A core reset loses the frame in flight, the headers queued in the time base, the pending events and
+descriptors and the reports not yet read. The session records and the weights are kept. The counter, the
+loop and the count extension restart from zero. A report that the MAC was reading is cut short,
+``mac_rpt_valid`` falling before ``mac_rpt_last``. A ctl reset returns the registers, counters (HEADERS_LATE and
+FRAME_CYCLES included) and IRQ_STATUS bits to their reset values, and the core units carry on with the reset configuration. A phy
+reset aborts a received frame in flight, which gives a void result. A mac reset loses the descriptor in
+the crossing and the reports in the FIFO, cuts a report that is being read, and reports made while it
+lasts are dropped and counted in REPORTS_DROPPED.
 
 
 Events that occur during a ctl reset are not counted. A frame lost to a core reset is not counted in
@@ -833,8 +878,8 @@ Once a reset ends inside the block, each port works normally from its first cycl
        earlier words without counting them. ``mac_desc_ready`` rises when both sides of the MAC interface
        are out of reset. An AXI access to the weights or a session word that reaches the bridge after its
        core side is released is served normally. An access accepted while STATUS[0] is 1 may still answer
-       SLVERR, and software waits for STATUS[0] = 0. TSF_LO reads 0 until two TSF samples have agreed, a
-       few core cycles later.
+       SLVERR, and software waits for STATUS[0] = 0. The TSF path has no reset and samples the MAC's TSF
+       through a core reset, so TSF_LO reads the MAC's TSF from the first access.
    * - ctl_rst_n
      - ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low until the release. An access
        presented in the first cycle after the release is accepted and sees the registers at their reset

@@ -48,7 +48,8 @@ Units and pipeline
      - 4 x fakeram_256x64 (two ping-pong banks)
      - core_clk
    * - ``ftm_timebase``
-     - Count extension to 64 bits, picosecond counter with a PI loop, TSF capture, event times
+     - Header queue, count extension to 64 bits, picosecond counter with a PI loop, TSF capture, event
+       times
      - none
      - core_clk
    * - ``ftm_session``
@@ -163,8 +164,18 @@ tag that stays constant across its 512-slot block, and ``slot_start`` marks the 
 After the last tone of a received frame the window feeds one flush block at one slot a cycle, and the
 next frame's tones wait in the ingress FIFO until it has gone in. When ``abort`` arrives inside a
 received frame (its header taken, its last tone not yet sent), the window stops the frame, sends one
-abort marker and goes idle. Every header is passed to the time base when ``hdr_ready`` is high, but a
-received-frame header is taken only when the window is idle, that is after the previous flush block.
+abort marker and goes idle.
+
+The window holds one header word and passes it to the time base when ``hdr_ready`` is high. It can take
+the next header word from the ingress in the cycle in which it passes one on, so header words leave the
+ingress as fast as its read side delivers them, at most two words in three core cycles. A received-frame header is taken only when the window is
+idle, that is after the previous flush block. A header word that reaches the window's input and cannot
+be taken in the same cycle, because the time base's header queue is full or a received-frame header waits
+for the flush block, is late. When it is finally taken, the window pulses ``hdr_late`` once for it.
+
+The window also measures the length of each received frame in core cycles, from the cycle in which it
+takes tone word 0 to the cycle in which it takes tone word 1,023. The registers keep the largest count
+over complete frames in FRAME_CYCLES, and an aborted frame is not counted.
 
 .. list-table:: Window to time base and IFFT
    :header-rows: 1
@@ -197,6 +208,9 @@ received-frame header is taken only when the window is idle, that is after the p
    * - ``void_event``
      - 1
      - Pulse per aborted frame; left open at the top, where VOID_FRAMES counts the time base's void results
+   * - ``hdr_late``
+     - 1
+     - Pulse per header word taken after it waited at the window's input, to the registers
 
 Software reaches the weight RAM through the register bridge with ``wt_req`` (pulse), ``wt_write``,
 ``wt_addr[7:0]`` and ``wt_wdata[31:0]``, and the window answers with ``wt_ack`` (pulse) and
@@ -341,9 +355,15 @@ Time base
 ---------
 
 Sample counts are extended to 64 bits so that the 48-bit count can wrap (every 20.4 days) without a step
-in any time. The extension is ext = {hi16, count48}, where hi16 increments whenever a header's count is
-lower than the previous header's count, headers of all types included. A count of 0x0000_0000_0100 after
-0xFFFF_FFFF_FF00 moves hi16 by one.
+in any time. The extension is ext = {hi16, count48}, with count48 placed in the epoch that brings it
+nearest the latest count seen, headers of all types included. A count that is ahead of the latest by less
+than 2^47 becomes the latest, and hi16 increments when such a step crosses the 48-bit boundary: a count of
+0x0000_0000_0100 after 0xFFFF_FFFF_FF00 moves hi16 by one. A count that is behind the latest by up to
+2^47 keeps the latest's epoch (hi16 - 1 when it lies before the boundary that the latest has crossed) and
+does not become the latest. Headers do not reach the block in the order of their counts: the PHY can
+present a transmitted header of a later frame ahead of the header of a received frame whose channel
+estimate took longer, and under the release 1.1 rule (any lower count was a wrap) that moved hi16 and put
+every later time 2^48 x 6,250 ps off. The first header after a core reset takes hi16 = 0.
 
 For a received frame the arrival time of chain c is
 
@@ -358,9 +378,29 @@ toa = 6,250,031,250 + 1,562 - 300 = 6,250,032,512 ps. The shift rounds down, and
 ``ev_first`` = 0. A transmitted frame (type 8'h02) gets ext × 6250 + tx_offset. Headers of other types
 give no event.
 
-Each header latches the binary TSF at the cycle it is taken, and the event carries that value. The TSF
-arrives Gray-coded from a mac_clk register, and ``tsf_now`` updates only when two consecutive core_clk
-samples agree, after a Gray-to-binary conversion.
+Headers reach the time base through a header queue of four entries in front of its sequencer, which
+runs one job at a time, a header or a first-path result. Each entry holds the header's received flag,
+type, sequence number and 48-bit count, together with the ``ps_now`` and ``tsf_now`` of the cycle in which
+the header entered the queue. ``hdr_ready`` is high while an entry is free. The sequencer takes the oldest
+entry when it is idle and no event waits for the session unit. A first-path result goes ahead of
+transmitted headers, but not while a received header is in the queue or at its input: a void result of a
+frame cut just after its header can come before that header has left the queue, and it must not pop an
+older received header from the result queue. It uses
+the entry's stamps for the loop's phase error and as the event's TSF, rather than the values of the
+cycle in which it takes the entry. A header that waits there behind another header's job or a session
+update thus keeps the time at which it arrived.
+
+A header's time is therefore the cycle in which it enters the queue. That cycle comes a fixed number of
+core cycles after its word leaves the ingress FIFO, and 11 or 12 core cycles after the phy_clk edge
+that takes the word at the port, depending on the phase of phy_clk to core_clk (400 headers at varying
+phases in simulation: 11 cycles 190 times, 12 cycles 210 times). The nominal latency is 11.5 core
+cycles, 10,222 ps. This
+holds for every header spacing that the interface specification allows, and software includes the nominal
+latency in RX_DELAY. Beyond the header rate of the interface specification, a header can find the queue
+full and wait at the window's input (Window, above), and its time is then late by its wait.
+
+The TSF arrives Gray-coded from a mac_clk register, and ``tsf_now`` updates only when two consecutive
+core_clk samples agree, after a Gray-to-binary conversion.
 
 The counter is 96 bits wide in Q64.32 picoseconds and adds ``incr`` on each core cycle. Its add is split
 into segments with registered carries, and a read always returns a consistent value. ``ps_now`` is the
@@ -370,31 +410,28 @@ to the port (RX_DELAY). For each one the phase error is
 
 .. math::
 
-   e = \mathrm{sat32}\big(ext \cdot 6250 + rx\_delay\_ps - ps\_now\big)
+   e = \mathrm{sat32}\big(ext \cdot 6250 + rx\_delay\_ps - ps\_entry\big)
 
-and ``loop_err`` = e. With ``loop_enable`` high the counter takes a one-time step of e >>> kp_shift ps
-and the integrator (40 bits, signed, Q.32 ps per cycle) adds e << (32 - ki_shift). With the default
-kp_shift = 1 and ki_shift = 22, an error of 2,000 ps steps the counter by 1,000 ps and raises ``incr`` by
-2,048,000 / 2^32 ps. With ``loop_enable`` low the counter runs at nominal plus the held integrator. The
-defaults are to be confirmed by analysis or simulation. A counter 100 ppm off must settle to an error
-within 1 ns in about 30 received frames at 1 ms spacing, without overshoot beyond twice the first error,
-and a 2^48 count wrap must cause no step.
-
-
-After a core reset the counter, the integrator and hi16 are zero. The error of the first received-frame
-header handled with ``loop_enable`` high, after a core reset or after ``loop_enable`` was low, would hold
-the loop in saturation for a long time. That header therefore loads the counter with ext × 6250 +
-rx_delay_ps in place of a phase step and leaves the integrator as it is. ``loop_err`` still shows its e.
-The integrator saturates at its 40-bit range.
+where ps_entry is the ``ps_now`` stamp of the header's queue entry, and ``loop_err`` = e. With
+``loop_enable`` high the counter takes a one-time step of e >>> kp_shift ps and the integrator (40 bits,
+signed, Q.32 ps per cycle) adds e << (32 - ki_shift). With the default kp_shift = 1 and ki_shift = 22, an
+error of 2,000 ps steps the counter by 1,000 ps and raises ``incr`` by 2,048,000 / 2^32 ps. With
+``loop_enable`` low the counter runs at nominal plus the held integrator. The defaults are to be
+confirmed by analysis or simulation. A counter 100 ppm off must settle to an error within 1 ns in about
+30 received frames at 1 ms spacing, without overshoot beyond twice the first error, and a 2^48 count wrap
+must cause no step.
 
 
-The ingress path adds a latency of a few core cycles between the port and the time base, which varies by
-up to one core cycle with the phase of phy_clk to core_clk. ``ps_now`` is compared when the header
-reaches the time base. Software includes the nominal ingress latency in RX_DELAY.
+After a core reset the counter, the integrator and hi16 are zero, and the header queue and the result
+queue are empty. The error of the first received-frame header handled with ``loop_enable`` high, after a
+core reset or after ``loop_enable`` was low, would hold the loop in saturation for a long time. That
+header therefore loads the counter with ext × 6250 + rx_delay_ps in place of a phase step and leaves the
+integrator as it is. ``loop_err`` still shows its e. The integrator saturates at its 40-bit range.
 
-Received headers wait for their first-path result in a queue of two (ext, sequence, TSF), and each result
-pops the oldest. A received header that finds the queue full drops the oldest and pulses ``hdr_overrun``.
-Every void result pulses ``void_event``.
+
+Once the sequencer has handled a received header, the header waits for its first-path result in a result
+queue of two (ext, sequence, TSF), and each result pops the oldest. A received header that finds the
+result queue full drops the oldest and pulses ``hdr_overrun``. Every void result pulses ``void_event``.
 
 
 A void result gives no event, because the frame has no valid time.
@@ -473,6 +510,12 @@ Software accesses to a record are performed by the session unit itself, as one r
 read-modify-write sequence, one at a time. A software write lands wholly before or wholly after any
 hardware update of the same record.
 
+No reset clears the records, and the unit takes inputs from the first cycle after its reset. A core
+reset is how the datapath is recovered, after a watchdog for example, and the records hold software's
+configuration (peer address, parameters, filter state), which software expects to find afterwards, as it
+does the weights. The pending tables are flops and are cleared, so an exchange in flight loses its
+pending entries, and its next descriptor with the new-exchange bit clears the valid mask.
+
 .. list-table:: Session interfaces
    :header-rows: 1
    :widths: 22 8 70
@@ -522,10 +565,11 @@ Registers
 
 ``ftm_regs`` is the AXI4-Lite slave. It keeps the configuration in ctl_clk registers (``thr_scale``,
 ``rx_delay_ps``, ``tx_offset_ps``, ``cal_offset_ps[127:0]``, ``kp_shift``, ``ki_shift``, ``loop_enable``,
-``age_limit``) and counts the status pulses. A core_clk bridge carries software accesses to the window
-(``wt_*``) and the session unit (``ss_*``). Core logic that takes a single-cycle action from a ctl_clk
-register does it on the core edge after a ctl_clk edge, known from a ctl_clk toggle register sampled in
-core_clk.
+``age_limit``), counts the status pulses and keeps the largest frame length that the window measures
+(FRAME_CYCLES). The counters and FRAME_CYCLES are kept on the core side. A core_clk bridge carries
+software accesses to the window (``wt_*``) and the session unit (``ss_*``). Core logic that takes a
+single-cycle action from a ctl_clk register does it on the core edge after a ctl_clk edge, known from a
+ctl_clk toggle register sampled in core_clk.
 
 Through bus
 -----------
@@ -706,10 +750,13 @@ synchronized into that side's clock. Core units reset on core only. The effect o
      - Effect on traffic
    * - core_rst_n
      - Every core unit, both sides of the ingress FIFO and of ``ftm_mac_if``, the core side of the
-       bridge. Counter, loop, pending tables, header queue and report FIFO are cleared. SRAM contents are
-       kept.
-     - The frame in flight, pending events and descriptors and unread reports are lost. The next frame
-       starts at a header. AXI accesses to the weights, sessions, TIME, LOOP_ERROR and TSF end in SLVERR.
+       bridge. Counter, loop, header queue, result queue, pending tables, event counters, FRAME_CYCLES
+       and report FIFO are cleared. SRAM contents are kept, the session records and the weights among
+       them.
+     - The frame in flight, headers in the time base, pending events and descriptors and unread reports
+       are lost. An exchange in flight starts again with the new-exchange bit. The next frame starts at
+       a header. AXI accesses to the weights, sessions, event counters, FRAME_CYCLES, TIME, LOOP_ERROR
+       and TSF end in SLVERR.
    * - ctl_rst_n
      - ``ftm_regs`` on ctl_clk. Registers, counters and IRQ_STATUS return to their reset values.
      - Core units keep running with the reset configuration.
@@ -985,10 +1032,13 @@ Frame time
 
 At its maximum rate of 7 words in 8 phy_clk cycles, the PHY sends the 1,024 tone words of a frame in
 1,024 × 8 / 7 = 1,170 phy_clk cycles, or 1,828.6 ns. That is about 2,057 core cycles, and the core,
-taking one tone per cycle, needs 2,048 of them. The frame time is set by the PHY. The specification's
-limit is 2,100. The workload run prints ``FIGURE frame_cycles N``, the largest count of core cycles
-between the first and last tone of one frame leaving the ingress, with frames 1 us apart. The 1 us gap is
-1,125 core cycles and covers the 512-cycle flush block, so the ingress FIFO starts each frame empty.
+taking one tone per cycle, needs 2,048 of them. The frame time is set by the PHY, and the specification's
+limit is 2,100. It is measured at the ingress read side. FRAME_CYCLES holds the largest count of core
+cycles from the cycle in which the window takes tone word 0 of a received frame to the cycle in which it
+takes tone word 1,023, over complete frames. The workload run sends frames 1 us apart, reads FRAME_CYCLES
+at its end and prints ``FIGURE frame_cycles N`` with the value read. Before release 1.2 the bench took
+the figure from the PHY model's pace instead. The 1 us gap is 1,125 core cycles and covers the 512-cycle
+flush block, so the ingress FIFO starts each frame empty.
 
 Outline
 -------
