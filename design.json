@@ -84,7 +84,8 @@
    "+test=review",
    "+test=datapath",
    "+test=corners",
-   "+test=pairing"
+   "+test=pairing",
+   "+test=timing"
   ]
  },
  "spec": "doc/specification.rst",
