@@ -424,6 +424,13 @@ specification.
      - ``.ci/run``, ``make signoff``
 
 
+Three expected values of the top-level bench change with the function: IRQ_ENABLE bit 7 now reads back
+after a write of 0xFFFF_FF80, the bench's interrupt mask and clear writes widen from 0x7F to 0xFF, and
+``FIGURE frame_cycles`` is read from FRAME_CYCLES (2,056 in the ``workload`` run), while the figure taken
+from the PHY model's pace stays as ``phy_frame_cycles`` (2,057, the value that release 1.1 reported as
+its frame time). No check was removed or loosened. Every run now writes the records it uses before
+traffic, since the records are no longer cleared.
+
 A read-through of the whole release 1.1 RTL against the specification and the interface specification,
 unit by unit, came next. It worked through back-to-back frames, headers around a received frame, abort
 markers, descriptors and software accesses during updates, resets in mid-frame and in mid-report, shift,
@@ -474,7 +481,8 @@ register reads.
      - Events keep their priority, because the 25-cycle bound on a paired event's report sets the
        session's share of the latency budget. The interface specification states the rule and the bound
        within the header rate, at most 13 updates or about 160 core cycles.
-     - [[R1_TEST]]
+     - ``timing`` (a read and a write after a burst of four paired events: 62 core cycles against
+       177)
    * - 45
      - An overflow or framing error drains the whole ingress FIFO
      - Moderate
