@@ -72,14 +72,14 @@ names = ["mac_desc_data[32]", "mac_desc_data[33]", "mac_desc_data[34]", "mac_des
 reason = "bits [39:32] and [51:49] of a descriptor are defined as 0"
 
 # Crossings
-# The scan_out entry comes first: chain 21 ends on u_mac_if.desc_hold[45], which the qualified entry
-# below also names, and the first entry that matches takes a crossing.
+# The scan_out entry comes first: chain 21 ends on a mac_clk register of u_mac_if, and the first entry
+# that matches takes a crossing.
 [[crossing]]
 scheme = "other"
-from = ["u_fab_pipe.rsp_stage", "u_mac_if.desc_hold[45]", "u_rst_fab_fab.delay[1]"]
+from = ["u_fab_pipe.rsp_stage", "u_mac_if.queue[0][26]", "u_rst_fab_fab.delay[1]"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the last flops of chains 21 to 23 drive scan_out (chain 21 ends on a mac_clk flop of desc_hold and chain 22 on a band flop of rsp_stage, which the chain order after placement and the tree chooses), whose data means something only while scan_en is 1, in shift, where every clock runs at 100 MHz and the port is timed with the chains; the func constraints time scan_out against core_clk only so that the port has a bound"
+reason = "the last flops of chains 21 to 23 drive scan_out (chain 21 ends on a mac_clk flop of the report queue and chain 22 on a band flop of rsp_stage, which the chain order after placement and the tree chooses), whose data means something only while scan_en is 1, in shift, where every clock runs at 100 MHz and the port is timed with the chains; the func constraints time scan_out against core_clk only so that the port has a bound"
 
 [[crossing]]
 scheme = "synchroniser"
