@@ -142,3 +142,12 @@ before repair where no clock tree was built. Each run has its record beside this
      - 0 at global route; 0 router violations
      - no judged marker (76,002 in stock classes); LVS passes
      - 115,932 logic cells, 17,713 um2, 4,481 hold buffers (1.85%), SLVT 27.00%, 55.8% utilization, die 273.0 x 170.6 um; SRAM leads 13.6 to 31.6 ps
+   * - layout-1.2-run-1
+     - c95ce11, efcb3f3 (fresh clone, ``make gds``), then 338cf2e (``make signoff``)
+     - GDS, the full sign-off (``SIGNOFF FAIL``: crossings, slack, rtl), the own checks; 120.43 mW
+     - func +9.1 at SS; met at every corner in both modes
+     - 0
+     - func and shift -1.2 at FF (26 through-bus inputs); met at SS and TT
+     - 0 at global route; 0 router violations
+     - no judged marker (77,947 in stock classes); LVS passes
+     - 122,472 logic cells, 18,580 um2, hold buffers 1.65%, SLVT 27.00%, 57.7% utilization, die 273.0 x 170.6 um; SRAM leads 10.1 to 34.4 ps
