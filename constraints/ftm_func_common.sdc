@@ -90,8 +90,9 @@ set_output_delay {*}[at_mean_arrival fab_clk] -min 0 $fab_outputs
 
 # Crossings
 # Every crossing ends on the first stage of a synchronizer, or on a register that a handshake
-# guards, so only its data-path delay matters. Each is bounded by set_max_delay, and its hold
-# check is cut because the two clocks have no phase relation. The exceptions name the nets into
+# guards, so only its data-path delay matters. Each is bounded by set_max_delay, no longer than
+# the capture clock's period and no longer than the shortest time between two changes at the source,
+# and its hold check is cut because the two clocks have no phase relation. The exceptions name the nets into
 # those registers, found from the registers' names: the flow rebuilds every flop as a scan flop
 # after floorplan, which would drop an exception that named the flop itself.
 
@@ -143,9 +144,11 @@ set_max_delay -ignore_clock_latency 444 -through $tsf_synchronizers -to [get_clo
 # No phase relation to mac_clk, so the hold check means nothing
 set_false_path -hold -through $tsf_synchronizers -to [get_clocks core_clk]
 
-# Ingress pointers and handshake toggles into phy_clk, one phy period
+# Ingress read pointer and drain acknowledge into phy_clk. The read pointer can step in every core cycle,
+# so its bits must settle within one core period, not one phy period, or a skewed sample could mix two
+# pointer values into one that was never sent.
 set phy_synchronizers [synchronizer_inputs phy_clk u_ingress]
-set_max_delay -ignore_clock_latency 1562.5 -through $phy_synchronizers -to [get_clocks phy_clk]
+set_max_delay -ignore_clock_latency 888.889 -through $phy_synchronizers -to [get_clocks phy_clk]
 # No phase relation to core_clk, so the hold check means nothing
 set_false_path -hold -through $phy_synchronizers -to [get_clocks phy_clk]
 

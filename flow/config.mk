@@ -39,6 +39,7 @@ export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0
 # The IFFT twiddle tables are ROMs mapped to logic; the largest holds 13,056 bits.
 export SYNTH_MEMORY_MAX_BITS  = 16384
+export SYNTH_CANONICALIZE_TCL = $(FTM_ROOT)/flow/synth_canonicalize.tcl
 
 # Floorplan
 export FTM_BAND_HEIGHT   = 25.92

@@ -10,7 +10,7 @@ flow=$(cd "$(dirname "$0")" && pwd)
 stamp=$results/5_2_route.eco
 # The stamp holds the checksum of the database that the ECO left and that of its scripts and the flow settings.
 # With the same routed database and new scripts, the ECO runs again from the router's database.
-scripts=$(cat "$flow/eco.tcl" "$flow/eco_apply.tcl" "$flow/config.mk" | sha1sum)
+scripts=$(cat "$flow/eco.tcl" "$flow/eco_apply.tcl" "$flow/flow_sdc.tcl" "$flow/config.mk" | sha1sum)
 if [[ -f $stamp ]] && [[ "$(sha1sum <"$results/5_2_route.odb")" == "$(sed -n 1p "$stamp")" ]]; then
   if [[ "$scripts" == "$(sed -n 2p "$stamp")" ]]; then
     echo "ECO: done for this routed database"

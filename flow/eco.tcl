@@ -197,6 +197,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 ftm_eco_via_resistance
 define_process_corner -ext_model_index 0 X
 ftm_eco_extract 5_2_route_eco_before
+
+# Port budgets on the extracted tree, as sign-off takes them. The stage's SDC still names the registers
+# that were nearest each clock's mean arrival after the tree, and routing moves that mean.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] flow_sdc.tcl]
 lassign [ftm_eco_report "after detailed routing"] setup_count setup_worst hold_count hold_worst
 
 set swaps 0
