@@ -10,7 +10,7 @@ PLACED    := build/flow/results/3_place.odb
 include flow/flow.mk
 include tools/sims.mk
 
-.PHONY: ci cases check-cases proofs unit model-test bench mutants early signoff gds signoff-run \
+.PHONY: ci cases crossing-bounds check-cases proofs unit model-test bench mutants early signoff gds signoff-run \
 	check-clock-ss check-clock-ff check-cells test-own-checks
 
 # the test command of the README
@@ -22,6 +22,16 @@ UNIT_VECTORS := ifft firstpath timebase window
 cases:
 	$(PYTHON) model/gen_cases.py
 	for name in $(UNIT_VECTORS); do $(PYTHON) model/unit_vectors/$$name.py || exit 1; done
+
+# Crossing bounds against the source's change interval, and a copy with the read pointer bounded by
+# the phy period, which must fail
+crossing-bounds:
+	$(PYTHON) tools/check_crossing_bounds.py constraints/ftm_func_common.sdc
+	mkdir -p build/crossing-bounds
+	sed 's/^\(set_max_delay -ignore_clock_latency\) 888.889 \(-through \$$phy_synchronizers\)/\1 1562.5 \2/' \
+		constraints/ftm_func_common.sdc >build/crossing-bounds/phy_period.sdc
+	grep -q '1562.5 -through .phy_synchronizers' build/crossing-bounds/phy_period.sdc
+	! $(PYTHON) tools/check_crossing_bounds.py build/crossing-bounds/phy_period.sdc
 
 # the committed cases equal what the model writes now
 check-cases:

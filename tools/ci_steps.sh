@@ -11,6 +11,7 @@ background=(
 
 steps=(
   "model-test"
+  "crossing-bounds"
   "check-cases"
   "proofs"
   "bench"

@@ -12,6 +12,7 @@ background=(
 steps=(
   "gds"
   "signoff-run"
+  "crossing-bounds"
   "check-scan"
   "check-scan-fail"
   "check-clock-ss"
