@@ -488,9 +488,12 @@ register reads.
      - Moderate
      - 200 transmitted headers back to back with a slow reader: header 178 overflows, and headers 43 to
        177, complete and queued, are lost while OVERFLOWS reads 1.
-     - Beyond the word rate, the gap and the header rate only. The interface specification states that
-       complete headers queued ahead of the bad word are lost and not counted.
-     - ``errors`` (the overflow and framing cases of release 1.1)
+     - No RTL change. An overflow happens only beyond the word rate, the gap or the header rate. A framing
+       error within them loses at most the header words that the port took up to 2 phy_clk cycles before
+       the bad word. The interface specification states which headers are lost and that they are not
+       counted.
+     - ``errors`` (the overflow and framing cases of release 1.1). The headers lost to a framing error
+       within the rates have no directed test.
    * - 46
      - The TSF path keeps sampling through a core reset
      - Minor
@@ -515,3 +518,31 @@ register reads.
      - The decode covers 0x040 to 0x05C, and the interface specification names HEADERS_LATE and
        FRAME_CYCLES among what a ctl reset clears.
      - ftm_regs_tb.sv
+   * - 49
+     - The ingress read pointer's crossing bound was longer than its change interval
+     - Moderate
+     - The paths into ``u_rd_gray_sync`` were bounded by one phy_clk period, 1,562.5 ps, while
+       ``rd_gray`` can change in every core cycle, 888.9 ps apart. With bit 1 arriving after 100 ps and
+       bit 0 after 1,300 ps, both within the bound, a phy_clk edge 150 ps after the second of two steps
+       (0, 1, 2) takes 010, which decodes to 3. Near full the write side then overwrites a word not yet
+       read. The routed delays are far below the bound, so no layout failed.
+     - Every path into the phy_clk synchronizers is bounded by one core period. The specification's
+       Crossings gives the rule that no bound exceeds the destination period or the shortest time
+       between two changes at the source, and every other crossing already kept it. The drain
+       acknowledge still comes after the pointer has held for two core cycles, later than the pointer's
+       bound.
+     - ``tools/check_crossing_bounds.py`` (``make crossing-bounds``), which fails on the old bound, and
+       the sign-off's ``crossings`` and ``slack`` checks
+   * - 50
+     - The hold report left most registers untimed in shift
+     - Moderate
+     - The hold report of release 1.1 counted 3,327 of 4,481 hold buffers as untimed in shift and none
+       in func, and gave a reason that cannot hold (a D input with scan_en at 1). The cause is OpenSTA's
+       reading of the ASAP7 clock gate: with SE held at 1 the true condition of its falling arc disables
+       its default arc, so no rising edge passes, and the 9,029 registers behind the 27 clock gates had no
+       clock. The sign-off command times them with that condition removed, and the flow's hold repair
+       times every chain link with scan_en free, so the layout was not affected.
+     - The hold report measures each gate that a mode holds open with SE at 0, which leaves the clock's
+       arc through the gate unchanged, and states this. The hand-off notes say how to time shift in
+       OpenSTA.
+     - ``make hold-report`` on the final database (untimed buffers in shift against func)

@@ -223,7 +223,7 @@ Resets
 Each clock has its own active-low reset pin. A reset is asserted asynchronously at the pin, but inside
 the block only the first two flops of each reset synchronizer clear asynchronously, and every other flop
 takes the reset on a clock edge. The clocks must therefore run while a reset is low. Each reset pin is
-held low for at least four cycles of the slowest clock that sees it, and the block releases it 2 to 4
+held low for at least four cycles of the slowest clock that sees it, and the block releases it 3 to 4
 cycles of each clock after the pin rises. A reset pin must be free of glitches, because any low pulse
 clears the synchronizers.
 
@@ -526,6 +526,13 @@ committed.
 
 The SRAMs have only a typical timing view, which the timing models use at every corner, so arcs
 through an SRAM are estimates.
+
+In shift, ``scan_en`` holds the SE pin of each of the 27 clock gates at 1. OpenSTA with the kit's
+Liberty then passes no rising edge through a gate, because the true condition of the gate's falling arc
+disables its default arc, and every register behind a gate goes untimed. To time shift in OpenSTA, add
+``set_case_analysis 0`` on those SE pins after ``ftm_shift.sdc``, as the hold report does. The clock's
+arc through the gate is the same, and the sign-off command, which removes that condition from its copy
+of the Liberty, times the same paths.
 
 ``make signoff`` rebuilds the block from a clean checkout, runs the sign-off and the project's own
 checks, and ends with ``make handoff``. After a sign-off run, ``make handoff`` alone builds the views

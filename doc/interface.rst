@@ -415,6 +415,10 @@ TSF
 consecutive core_clk samples agree. A TSF write by the MAC changes many bits at once, and the block then
 latches either the old or the new value, not a mix.
 
+The TSF latched with a header (report word 2) is the value that ``mac_tsf_gray`` held 5 to 6 core cycles
+plus up to one mac_clk cycle before the core cycle that gives the header its time (Dalaman-FTM
+specification, Time base), that is 4.4 to 7.4 ns before it.
+
 
 Session record
 ==============
@@ -725,8 +729,9 @@ preamble and SIG alone, lasts 20 us. Real headers therefore come at least 22,500
 Within the bound, a header enters the time base's header queue without waiting, and its time has the
 fixed latency from the port that the Dalaman-FTM specification gives under Time base. Beyond the bound, a
 header can find the queue full. It then waits at the window's input, is counted in HEADERS_LATE and sets
-IRQ_STATUS[7], and its time is late by its wait. Far beyond the bound, at about 170 header words back to
-back, the ingress FIFO overflows, which is counted in OVERFLOWS like any other overflow.
+IRQ_STATUS[7], and its time is late by its wait. Far beyond the bound, at about 170 transmitted-frame
+header words back to back, the ingress FIFO overflows, which is counted in OVERFLOWS like any other
+overflow.
 
 Descriptors are paced by ``mac_desc_ready``, one per crossing handshake, which takes 5
 mac_clk cycles (4 to 6 with the phase of the two clocks, and longer while the session unit is busy), and none is lost. At most 8 kind 0 descriptors wait for their events. A ninth evicts the
@@ -752,10 +757,14 @@ breaks its word rate or its 1 us gap, or sends headers far beyond the header rat
 both cases the rest of the frame is dropped, the error is counted (OVERFLOWS or FRAMING_ERRORS) and sets
 its IRQ_STATUS bit, and the core side discards its partial frame and drains the FIFO through a toggle
 handshake. The drain empties the whole FIFO, so complete header words that were still queued ahead of
-the bad word are lost too, and they are not counted. This happens only beyond the word rate, the 1 us gap
-or the header rate. Writing resumes at the next ``phy_sof`` word after that handshake has completed. The misplaced
-``phy_sof`` word of a framing error is itself dropped. If the cut frame was a received frame whose header
-had reached the window, it gives a void result and counts once in VOID_FRAMES, and a descriptor that
+the bad word are lost too, and they are not counted. After an overflow that can be every header in the
+FIFO. A framing error within the word rate, the 1 us gap and the header rate loses at most the header
+words that the port took up to 2 phy_clk cycles before the bad word. Writing resumes at the next
+``phy_sof`` word after that handshake has completed. With phy_clk at 640 MHz, a ``phy_sof`` word taken 10
+or more phy_clk cycles after the bad word starts a frame, one taken 7 to 9 cycles after it may start a
+frame or be dropped, with the phase of the clocks and the delay of the crossings, and earlier words are
+dropped without a count. The misplaced ``phy_sof`` word of a framing error is itself dropped. If the cut
+frame was a received frame whose header had reached the window, it gives a void result and counts once in VOID_FRAMES, and a descriptor that
 names it ages out. A word without ``phy_sof`` that arrives while no frame is in progress is dropped and
 counted as a framing error, with nothing to discard.
 
@@ -777,9 +786,9 @@ Resets
 ======
 
 Every reset acts on its own domain, and a two-clock unit is reset on both sides when either of its
-domains is in reset. Inside the block a reset asserts and releases 2 to 4 cycles of each clock after the
-edge at the port. No port accepts a transfer while the logic behind it is in reset, and the PHY stream,
-which has no ready, drops its words instead.
+domains is in reset. Inside the block a reset asserts 1 to 2 cycles of each clock after its port falls
+and releases 3 to 4 cycles after the port rises. No port accepts a transfer while the logic behind it is
+in reset, and the PHY stream, which has no ready, drops its words instead.
 
 
 Each reset input is held low for at least four cycles of the slowest clock that sees it (mac_clk for
@@ -842,7 +851,8 @@ A core reset loses the frame in flight, the headers queued in the time base, the
 descriptors and the reports not yet read. The session records and the weights are kept. The counter, the
 loop and the count extension restart from zero. A report that the MAC was reading is cut short,
 ``mac_rpt_valid`` falling before ``mac_rpt_last``. A ctl reset returns the registers, counters (HEADERS_LATE and
-FRAME_CYCLES included) and IRQ_STATUS bits to their reset values, and the core units carry on with the reset configuration. A phy
+FRAME_CYCLES included) and IRQ_STATUS bits to their reset values, LOOP_ERROR keeps its value, and the core
+units carry on with the reset configuration. A phy
 reset aborts a received frame in flight, which gives a void result. A mac reset loses the descriptor in
 the crossing and the reports in the FIFO, cuts a report that is being read, and reports made while it
 lasts are dropped and counted in REPORTS_DROPPED.

@@ -52,6 +52,12 @@ Own scripts
        core reset
      - ``proofs``
      - the proof on a broken copy of ``ftm_window`` must fail
+   * - ``tools/check_crossing_bounds.py``
+     - every crossing bound of the functional SDC no longer than the capture period and the shortest
+       time between two changes at the source (the rule of the specification's Crossings), with each
+       source's change interval and its reason from the RTL listed in the script
+     - ``crossing-bounds``
+     - the ingress read pointer bounded by the phy period (1,562.5 ps) must fail
    * - ``tools/handoff/``
      - each hand-off view read back by the tool that uses it
      - ``handoff``

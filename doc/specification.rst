@@ -359,11 +359,11 @@ in any time. The extension is ext = {hi16, count48}, with count48 placed in the 
 nearest the latest count seen, headers of all types included. A count that is ahead of the latest by less
 than 2^47 becomes the latest, and hi16 increments when such a step crosses the 48-bit boundary: a count of
 0x0000_0000_0100 after 0xFFFF_FFFF_FF00 moves hi16 by one. A count that is behind the latest by up to
-2^47 keeps the latest's epoch (hi16 - 1 when it lies before the boundary that the latest has crossed) and
-does not become the latest. Headers do not reach the block in the order of their counts: the PHY can
+2^47 keeps the latest's epoch (hi16 - 1 modulo 2^16 when it lies before the boundary that the latest has
+crossed, so a count from before the first boundary gets hi16 = 0xFFFF and a negative time) and does not
+become the latest. Headers do not reach the block in the order of their counts: the PHY can
 present a transmitted header of a later frame ahead of the header of a received frame whose channel
-estimate took longer, and under the release 1.1 rule (any lower count was a wrap) that moved hi16 and put
-every later time 2^48 x 6,250 ps off. The first header after a core reset takes hi16 = 0.
+estimate took longer, so a lower count is not taken as a wrap. The first header after a core reset takes hi16 = 0.
 
 For a received frame the arrival time of chain c is
 
@@ -391,10 +391,10 @@ cycle in which it takes the entry. A header that waits there behind another head
 update thus keeps the time at which it arrived.
 
 A header's time is therefore the cycle in which it enters the queue. That cycle comes a fixed number of
-core cycles after its word leaves the ingress FIFO, and 11 or 12 core cycles after the phy_clk edge
-that takes the word at the port, depending on the phase of phy_clk to core_clk (400 headers at varying
-phases in simulation: 11 cycles 190 times, 12 cycles 210 times). The nominal latency is 11.5 core
-cycles, 10,222 ps. This
+core cycles after its word leaves the ingress FIFO, and, with phy_clk at 640 MHz, 11 or 12 core cycles
+after the phy_clk edge that takes the word at the port, depending on the phase of phy_clk to core_clk
+(400 headers at varying phases in simulation: 11 cycles 190 times, 12 cycles 210 times). The nominal
+latency is 11.5 core cycles, 10,222 ps. This
 holds for every header spacing that the interface specification allows, and software includes the nominal
 latency in RX_DELAY. Beyond the header rate of the interface specification, a header can find the queue
 full and wait at the window's input (Window, above), and its time is then late by its wait.
@@ -415,18 +415,22 @@ to the port (RX_DELAY). For each one the phase error is
 where ps_entry is the ``ps_now`` stamp of the header's queue entry, and ``loop_err`` = e. With
 ``loop_enable`` high the counter takes a one-time step of e >>> kp_shift ps and the integrator (40 bits,
 signed, Q.32 ps per cycle) adds e << (32 - ki_shift). With the default kp_shift = 1 and ki_shift = 22, an
-error of 2,000 ps steps the counter by 1,000 ps and raises ``incr`` by 2,048,000 / 2^32 ps. With
-``loop_enable`` low the counter runs at nominal plus the held integrator. The defaults are to be
-confirmed by analysis or simulation. A counter 100 ppm off must settle to an error within 1 ns in about
+error of 2,000 ps steps the counter by 1,000 ps and raises ``incr`` by 2,048,000 / 2^32 ps. The step
+and the integrator update act in the cycle in which the sequencer handles the header, which can be later
+than its stamp. With ``loop_enable`` low the counter runs at nominal plus the held integrator. The
+defaults are to be confirmed by analysis or simulation. A counter 100 ppm off must settle to an error within 1 ns in about
 30 received frames at 1 ms spacing, without overshoot beyond twice the first error, and a 2^48 count wrap
 must cause no step.
 
 
 After a core reset the counter, the integrator and hi16 are zero, and the header queue and the result
-queue are empty. The error of the first received-frame header handled with ``loop_enable`` high, after a
-core reset or after ``loop_enable`` was low, would hold the loop in saturation for a long time. That
-header therefore loads the counter with ext × 6250 + rx_delay_ps in place of a phase step and leaves the
-integrator as it is. ``loop_err`` still shows its e. The integrator saturates at its 40-bit range.
+queue are empty. The counter's origin before the first load is free. The error of the first
+received-frame header handled with ``loop_enable`` high, after a core reset, or when ``loop_enable`` has
+been low at any time since the previous received-frame header, would hold the loop in saturation for a
+long time. That header therefore loads the counter in place of a phase step. The load adds the whole
+unsaturated e and clears the fraction, so the counter reads ext × 6250 + rx_delay_ps at the header's own
+stamp, or 1 ps less, because a carry still pending in the fraction is dropped. The integrator is left as
+it is, and ``loop_err`` still shows its e. The integrator saturates at its 40-bit range.
 
 
 Once the sequencer has handled a received header, the header waits for its first-path result in a result
@@ -704,9 +708,9 @@ Resets
 
 Each clock has its own active-low reset input, asserted asynchronously. ``ftm_reset_sync`` has two flops
 with asynchronous clear, the only such flops in the design, followed by two plain flops. Its output
-asserts and releases synchronously, 2 to 4 cycles after the raw edge. In ``scan_mode`` its output is its
-input. Every other flop uses a synchronous reset or none, because the ASAP7 scan flops have no
-asynchronous reset. ``ftm_top`` makes these unit resets:
+asserts and releases synchronously, 1 to 2 cycles after the raw reset falls and 3 to 4 cycles after it
+rises. In ``scan_mode`` its output is its input. Every other flop uses a synchronous reset or none,
+because the ASAP7 scan flops have no asynchronous reset. ``ftm_top`` makes these unit resets:
 
 .. list-table::
    :header-rows: 1
@@ -784,9 +788,13 @@ Crossings
    * - Crossing
      - Scheme
      - Bound
-   * - Ingress FIFO pointers, phy_clk to core_clk and back
-     - Gray, 3 flops into core_clk, 2 into phy_clk
-     - Destination period
+   * - Ingress FIFO write pointer, phy_clk to core_clk
+     - Gray, 3 flops into core_clk
+     - Core period (888.9 ps), the destination period. The pointer changes at most once a phy_clk cycle.
+   * - Ingress FIFO read pointer, core_clk to phy_clk
+     - Gray, 2 flops into phy_clk
+     - Core period (888.9 ps), shorter than the destination period, because the pointer can step in every
+       core cycle
    * - Report FIFO counts, core_clk to mac_clk and back
      - Gray count of complete reports, one bit per report, at least four core cycles apart
      - Destination period
@@ -799,7 +807,7 @@ Crossings
      - 444 ps, half a core period, so skew cannot make two mixed samples agree
    * - Overflow and drain requests, phy_clk and core_clk
      - Toggle handshake
-     - Destination period
+     - Core period in both directions. The drain acknowledge into phy_clk shares the read pointer's bound.
    * - Resets into other domains
      - ``ftm_reset_sync``, synchronous assertion and release at the output
      - Destination period
@@ -808,7 +816,9 @@ Crossings
      - Timed paths
 
 Every bound is a ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` on the same paths.
-The longest bound, one mac_clk period, is 2.083 ns.
+No bound is longer than the shorter of the destination period and the shortest time between two changes
+at the source, because a Gray-coded pointer crosses safely only while the skew between its bits stays
+below the time between two pointer changes. The longest bound, one mac_clk period, is 2.083 ns.
 
 
 Floorplan
