@@ -206,6 +206,30 @@ class Netlist:
         return "other", receivers
 
 
+def held_open_gates(design, block):
+    """Clock gates whose SE the mode holds at 1, each given SE = 0 for OpenSTA; returns their count.
+
+    OpenSTA passes no rising edge through an ASAP7 clock gate that is held open, since the true condition
+    of its falling arc disables the gate's default arc. In shift scan_en holds every gate's SE at 1, which
+    would leave every register behind a gate untimed. With SE at 0 the enable stays free and the clock
+    takes the same arc through the gate.
+    """
+    pins = []
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("ICG"):
+            pins.append(f"{inst.getName()}/SE")
+    if not pins:
+        raise Unmeasured("no clock gate in the database")
+    values = tcl(design, "join [lmap name [list " + " ".join("{" + pin + "}" for pin in pins) + "] "
+                         "{sta::pin_sim_logic_value [get_pins $name]}]").split()
+    if len(values) != len(pins):
+        raise Unmeasured(f"{len(values)} logic values for {len(pins)} clock-gate SE pins")
+    held = [pin for pin, value in zip(pins, values) if value == "1"]
+    for pin in held:
+        tcl(design, f"set_case_analysis 0 [get_pins {{{pin}}}]")
+    return len(held)
+
+
 def measure(args):
     sys.path.insert(0, TOOLS)
     from check_cells import is_hold_buffer, tally
@@ -229,6 +253,8 @@ def measure(args):
     for path in args.sdc:
         tcl(design, f"read_sdc {{{path}}}")
     tcl(design, "set_propagated_clock [all_clocks]")
+    gates = held_open_gates(design, block)
+
 
     worst = float(tcl(design, "worst_slack -min"))
     total = float(tcl(design, "total_negative_slack -min"))
@@ -290,7 +316,7 @@ def measure(args):
 
     return {
         "mode": args.mode, "corner": args.corner, "database": args.db, "spef": args.spef, "sdc": args.sdc,
-        "worst_ps": worst, "total_ps": total, "failing": failing,
+        "worst_ps": worst, "total_ps": total, "failing": failing, "gates_held_open": gates,
         "hold_buffers": counts["hold"], "hold_area": areas["hold"], "cell_area": areas["cells"],
         "kinds": kinds, "unmeasured": unmeasured, "untimed": untimed, "multiplier": multiplier, "multiplier_scan": multiplier_scan,
         "band": band,
@@ -348,6 +374,17 @@ def write(args):
         "registers in its fan-in, or anything else. Delay is the earliest rising arrival at the buffer's "
         "output less that at its input, summed over the buffers of a kind. A buffer that no timed path "
         "of the mode crosses has no arrival and adds nothing (the untimed column above).",
+        "",
+    ]
+    held = {key: found[key].get("gates_held_open") for key in order}
+    if any(value is None for value in held.values()):
+        problems.append("a measurement without its count of clock gates held open")
+    lines += [
+        "OpenSTA passes no rising edge through an ASAP7 clock gate whose SE is held at 1, because the true "
+        "condition of the gate's falling arc disables its default arc, and every register behind such a "
+        "gate would then go untimed. Each gate that a mode holds open is measured with SE at 0 instead, "
+        "which leaves its enable free and its clock arc unchanged: "
+        + ", ".join(f"{mode} {held[(mode, 'SS')]}" for mode in ("func", "shift")) + " gates.",
         "",
     ]
     header = ("kind", "buffers", "area um2") + tuple(f"{mode} {corner} ps" for mode, corner in order)
