@@ -31,7 +31,9 @@ crossing-bounds:
 	sed 's/^\(set_max_delay -ignore_clock_latency\) 888.889 \(-through \$$phy_synchronizers\)/\1 1562.5 \2/' \
 		constraints/ftm_func_common.sdc >build/crossing-bounds/phy_period.sdc
 	grep -q '1562.5 -through .phy_synchronizers' build/crossing-bounds/phy_period.sdc
-	! $(PYTHON) tools/check_crossing_bounds.py build/crossing-bounds/phy_period.sdc
+	if $(PYTHON) tools/check_crossing_bounds.py build/crossing-bounds/phy_period.sdc >build/crossing-bounds/phy_period.log; \
+		then echo 'MISS: the read pointer bounded by the phy period passed'; exit 1; \
+		else echo 'caught: the read pointer bounded by the phy period fails'; tail -n 1 build/crossing-bounds/phy_period.log; fi
 
 # the committed cases equal what the model writes now
 check-cases:

@@ -76,7 +76,7 @@ reason = "bits [39:32] and [51:49] of a descriptor are defined as 0"
 # that matches takes a crossing.
 [[crossing]]
 scheme = "other"
-from = ["u_fab_pipe.rsp_stage", "u_mac_if.queue[0][26]", "u_rst_fab_fab.delay[1]"]
+from = ["u_fab_pipe.rsp_stage", "u_mac_if.queue[2][43]", "u_rst_fab_fab.delay[1]"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the last flops of chains 21 to 23 drive scan_out (chain 21 ends on a mac_clk flop of the report queue and chain 22 on a band flop of rsp_stage, which the chain order after placement and the tree chooses), whose data means something only while scan_en is 1, in shift, where every clock runs at 100 MHz and the port is timed with the chains; the func constraints time scan_out against core_clk only so that the port has a bound"
