@@ -24,43 +24,7 @@ set_propagated_clock [all_clocks]
 # ps, the SDC's unit
 set ::ftm_setup_keep 5.0
 set ::ftm_flavours {R L SL}
-
-# The technology LEF gives the cut layers no resistance, so the extraction would take every via as a short.
-# The platform's RC file (SET_RC_TCL) gives each via layer its resistance for the estimates; the same
-# values go on the cut layers here, in ohms. On the fifth closure run this view, without them, read five
-# through-bus inputs met at FF that the sign-off command read 0.2 to 0.3 ps short: their capture clock
-# runs through the fab_clk tree's vias, and the data from the port through few.
-proc ftm_eco_via_resistance {} {
-  set handle [open $::env(SET_RC_TCL)]
-  set text [read $handle]
-  close $handle
-  set count 0
-  foreach line [split $text \n] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohm]} {
-      set layer [[ord::get_db_tech] findLayer $name]
-      if {$layer eq "NULL"} {
-        error "ECO: via layer $name of $::env(SET_RC_TCL) not in the technology"
-      }
-      $layer setResistance [expr {$kohm * 1000.0}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "ECO: no via resistance in $::env(SET_RC_TCL)"
-  }
-  puts "ECO: resistance of $count via layers from $::env(SET_RC_TCL)"
-}
-
-# The SPEF is read for each corner: read once with several corners loaded, it left the fast corner's
-# hold off in the flow's final report.
-proc ftm_eco_extract {name} {
-  set spef $::env(RESULTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 
 proc ftm_eco_paths {kind {limit 0}} {
   return [find_timing_paths -path_delay $kind -slack_max $limit -group_path_count 100000 -endpoint_path_count 1]
@@ -118,46 +82,6 @@ proc ftm_flavour {inst step {band_register 0}} {
   return $master
 }
 
-# Worst hold slack at a cell's own data inputs. A register's slower flavour has a longer hold time: on
-# the release run, stage-1 through-bus flops went to RVT for their chain links, and their inputs from
-# fab_req_in then missed hold by 1.8 ps at FF in sign-off, although the AND2 before them went slower too.
-proc ftm_hold_at {inst} {
-  set worst 1e30
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
-      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      set slack [get_property $pin slack_min]
-      if {$slack ne "" && $slack ne "INF"} {
-        set worst [expr {min($worst, $slack)}]
-      }
-    }
-  }
-  return $worst
-}
-
-# Worst hold slack of the paths through a cell's outputs
-proc ftm_hold_through {inst} {
-  set worst 1e30
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      set slack [get_property $pin slack_min]
-      if {$slack ne "" && $slack ne "INF"} {
-        set worst [expr {min($worst, $slack)}]
-      }
-    }
-  }
-  return $worst
-}
-
-# odb refuses a new master for a dont_touch cell (ODB-0368): the mark is lifted for the swap only
-proc ftm_swap {inst master} {
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  set done [$inst swapMaster $master]
-  $inst setDoNotTouch $held
-  return $done
-}
 
 # Cells on a path's data part, launching register included
 proc ftm_path_cells {path} {
@@ -372,11 +296,15 @@ proc ftm_faster_registers {hold_margin} {
     }
     puts [format "ECO register faster: %s, worst hold around %.2f ps before, %.2f ps after" \
       [join [lmap member $set {$member getName}] " with "] $before $after]
+    foreach member $set old $olds {
+      lappend ::ftm_eco_faster [list [$member getName] [$old getName]]
+    }
     incr swapped [llength $set]
   }
   return $swapped
 }
 
+set ::ftm_eco_faster {}
 set swapped [ftm_faster_registers $hold_margin]
 incr swaps $swapped
 ftm_eco_report "capture registers, $swapped faster"
@@ -559,3 +487,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $list
 puts "ECO: [llength [dict keys $::ftm_eco_changed]] cells with a new flavour listed, after $swaps swaps"
+
+# The registers made faster, with their flavour before, for the fast-corner check (eco_hold_ff.tcl)
+set list [open $::env(RESULTS_DIR)/5_2_eco_faster.txt w]
+foreach entry $::ftm_eco_faster {
+  puts $list $entry
+}
+close $list
