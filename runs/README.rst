@@ -151,3 +151,12 @@ before repair where no clock tree was built. Each run has its record beside this
      - 0 at global route; 0 router violations
      - no judged marker (77,947 in stock classes); LVS passes
      - 122,472 logic cells, 18,580 um2, hold buffers 1.65%, SLVT 27.00%, 57.7% utilization, die 273.0 x 170.6 um; SRAM leads 10.1 to 34.4 ps
+   * - layout-1.2-run-2
+     - ce07612 (fresh clone, ``make gds``), then 3515657 (``make signoff``)
+     - GDS, the full sign-off (``SIGNOFF OPEN``: hold in shift at FF); own checks not run; 120.11 mW
+     - func +7.9 at SS; met at every corner in both modes
+     - 0
+     - shift -1.78 at FF (2 scan links in the band); func +0.63 at FF
+     - 0 at global route; 0 router violations
+     - no judged marker; LVS passes
+     - 120,224 logic cells, 18,382 um2, 57.3% utilization
