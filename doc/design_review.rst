@@ -539,8 +539,8 @@ register reads.
      - The hold report of release 1.1 counted 3,327 of 4,481 hold buffers as untimed in shift and none
        in func, and gave a reason that cannot hold (a D input with scan_en at 1). The cause is OpenSTA's
        reading of the ASAP7 clock gate: with SE held at 1 the true condition of its falling arc disables
-       its default arc, so no rising edge passes, and the 9,029 registers behind the 27 clock gates had no
-       clock. The sign-off command times them with that condition removed, and the flow's hold repair
+       its default arc, so no rising edge passes, and the registers behind the 27 clock gates had no clock
+       (9,024 of 16,738 in the second 1.2 layout). The sign-off command times them with that condition removed, and the flow's hold repair
        times every chain link with scan_en free, so the layout was not affected.
      - The hold report measures each gate that a mode holds open with SE at 0, which leaves the clock's
        arc through the gate unchanged, and states this. The hand-off notes say how to time shift in
