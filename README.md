@@ -8,7 +8,7 @@ descriptors in 256 session records, computes the round-trip time and reports to 
 ASAP7 block (level `ftm`, top module `ftm_top`) with 13 SRAMs and five clocks, core_clk at 1.125 GHz,
 in two modes, `func` and scan shift (`shift`).
 
-![first layout of the release 1.2 RTL, cells coloured by unit](runs/layout-1.2-run-1.png)
+![release 1.2 layout, cells coloured by unit](runs/release-1.2.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the
 integration notes in `doc/integration.rst`, the design reviews in `doc/design_review.rst`, and the
@@ -19,13 +19,19 @@ decided something has its record in `runs/`.
 
 Release 1.2 changes the block's function to correct four faults of release 1.1 that a read of its RTL
 against the specification and the interface specification found (design review findings 37 to 48), at
-the same ports, clocks, outline and targets. Its RTL is frozen at commit c95ce11. Release 1.2 is not signed off yet. Its first layout
-run (`runs/layout-1.2-run-1.rst`, a fresh clone of efcb3f3 built to GDS, then `make signoff` at 338cf2e
-with the layout up to date) met every own target and every sign-off check but three: the scan_out
-crossing entry, since mended in the configuration; hold at FF, missed by up to 1.2 ps on 26 through-bus
-inputs; and the sign-off's comparison of the final netlist with the RTL (`rtl`), which finds the session
-unit's registers differing while the final netlist equals the synthesized one and every bench run passes
-on both netlists. The two misses stand in `tb/pending`. The 1.2 column below comes from that run.
+the same ports, clocks, outline and targets. Its RTL is frozen at commit c95ce11. Release 1.2 is signed
+off at commit 535a716: `signoff run signoff/ftm.toml` ended `SIGNOFF PASS` in func and shift at SS, TT
+and FF, every own script of `make signoff` passed, and `signoff run --release` ended `SIGNOFF PASS` (29 checks, the record included)
+(`runs/release-1.2.rst`). That build was not made in one run from a clean checkout: its stages through
+detailed routing come from the second 1.2 run's fresh clone of ce07612, and `make gds` then ran the
+routed-database ECO and the finish stages again after the ECO's fast-corner check was added (a4653d7).
+The layout reads the same files at ce07612 and 535a716 apart from the ECO's scripts. A `make signoff`
+from a clean checkout of 535a716 has not been run. The 1.2 column below comes from that build.
+
+Besides the function, release 1.2 bounds the ingress read pointer's crossing into phy_clk by one core
+period, since the pointer can step in every core cycle (design review finding 49, checked by
+`tools/check_crossing_bounds.py`), and its hold report times the scan links in shift behind the clock
+gates that shift holds open (finding 50, `runs/hold-report.rst`).
 
 What changes for software and for the SoC (`doc/integration.rst`, Changes in release 1.2):
 
@@ -62,34 +68,35 @@ c2f0ee6), at 117.98 mW against the 132 mW target. Release 1.0 is commit 4dd4163,
 
 The limits are the specification's, and the power target is release 1.1's.
 
-| Target | Release 1.1 (5d62a6d) | First 1.2 run (RTL c95ce11) | Source |
+| Target | Release 1.1 (5d62a6d) | Release 1.2 (535a716, RTL c95ce11) | Source |
 |---|---|---|---|
-| Power on the workload at TT, at most 132 mW (release 1.1's target) | 117.98 mW | 120.43 mW | signoff power |
-| Setup at SS, TT and FF, both modes | met; func +19.0 ps at SS | met; func +9.1 ps at SS | signoff slack |
-| Hold at SS, TT and FF, both modes | met; +1.82 ps at FF (into the weight RAM) | missed at FF by 1.2 ps on 26 through-bus inputs; met at SS and TT | signoff slack |
-| Hold buffers under 10% of cell area | 4,481, 1.85% | 1.65% | tools/check_cells.py |
-| Skew 80 ps per domain, SRAM pins included | core_clk 77.1 ps at SS, 56.2 at FF | core_clk 74.0 ps at SS, 54.2 at FF | tools/check_clock.py |
-| core_clk against ctl_clk, 80 ps | ctl_clk +4.0 ps at SS | ctl_clk +15.4 ps at SS | tools/check_clock.py |
-| Insertion delay 350 ps | core_clk 298.7 ps at SS | core_clk 294.6 ps at SS | tools/check_clock.py |
-| SRAM clock pins 0 to 40 ps ahead at SS | +13.6 to +31.6 ps on core_clk, +19.8 on phy_clk, +26.6 on mac_clk | +10.1 to +34.4 ps on core_clk, +32.0 on phy_clk, +28.9 on mac_clk | tools/check_clock.py |
-| Through-bus port registers within 50 ps of their mean | 31.6 ps at SS | 34.3 ps at SS | tools/check_clock.py |
-| SLVT at most 28% of cells | 27.00% | 27.00% | tools/check_cells.py |
-| Static IR drop 3% per rail, 4 mW per SRAM | VDD 1.48% (10.3 mV) | VDD 1.49% (10.4 mV) | signoff ir |
+| Power on the workload at TT, at most 132 mW (release 1.1's target) | 117.98 mW | 120.10 mW | signoff power |
+| Setup at SS, TT and FF, both modes | met; func +19.0 ps at SS | met; func +7.9 ps at SS | signoff slack |
+| Hold at SS, TT and FF, both modes | met; +1.82 ps at FF (into the weight RAM) | met; +0.51 ps at FF in func and shift (fab_req_in[81]) | signoff slack |
+| Hold buffers under 10% of cell area | 4,481, 1.85% | 1.61% | tools/check_cells.py |
+| Skew 80 ps per domain, SRAM pins included | core_clk 77.1 ps at SS, 56.2 at FF | core_clk 66.5 ps at SS, 43.6 at FF | tools/check_clock.py |
+| core_clk against ctl_clk, 80 ps | ctl_clk +4.0 ps at SS | ctl_clk +4.7 ps at SS, -11.5 at FF | tools/check_clock.py |
+| Insertion delay 350 ps | core_clk 298.7 ps at SS | core_clk 286.0 ps at SS | tools/check_clock.py |
+| SRAM clock pins 0 to 40 ps ahead at SS | +13.6 to +31.6 ps on core_clk, +19.8 on phy_clk, +26.6 on mac_clk | +7.2 to +32.8 ps on core_clk, +18.8 on phy_clk, +39.4 on mac_clk | tools/check_clock.py |
+| Through-bus port registers within 50 ps of their mean | 31.6 ps at SS | 34.7 ps at SS | tools/check_clock.py |
+| SLVT at most 28% of cells | 27.00% | 26.99% | tools/check_cells.py |
+| Static IR drop 3% per rail, 4 mW per SRAM | VDD 1.48% (10.3 mV) | VDD 1.57% (11.0 mV) | signoff ir |
 | DRC, LVS | no judged DRC marker; LVS passes | no judged DRC marker; LVS passes | signoff drc, lvs |
-| Routing | 0 router violations, 775,311 um | 0 router violations, 792,322 um | signoff routing |
-| Slew, capacitance, clock slew | no pin over (worst 300.2 ps at SS); clock slew 50.2 ps at TT | no pin over (worst 287.7 ps at FF); clock slew 58.3 ps at TT | signoff electrical, clocks |
-| Clock-domain crossings | pass | failed on the scan_out entry; passes with the mended entry | signoff crossings |
-| Final netlist against the RTL | pass | fails in the session unit (open) | signoff rtl |
-| 24 scan chains within 5% | 662 to 663 flops, 4 lockup latches | 696 to 697 flops, 4 lockup latches | tools/check_scan_chains.py |
+| Routing | 0 router violations, 775,311 um | 0 router violations, 784,219 um | signoff routing |
+| Slew, capacitance, clock slew | no pin over (worst 300.2 ps at SS); clock slew 50.2 ps at TT | no pin over (worst 290.0 ps at SS); clock slew 50.8 ps at TT | signoff electrical, clocks |
+| Clock-domain crossings | pass | pass | signoff crossings |
+| Crossing bounds within the capture period and the source's change interval | not checked (read pointer 1,562.5 ps) | 10 sets within (read pointer 888.9 ps) | tools/check_crossing_bounds.py |
+| Final netlist against the RTL | pass | pass | signoff rtl |
+| 24 scan chains within 5% | 662 to 663 flops, 4 lockup latches | 695 to 696 flops, 4 lockup latches | tools/check_scan_chains.py |
 | Scan shift through every chain | 24 chains pass | 24 chains pass | tools/scan_sim.py |
 | No control output unknown after reset | 9 known after reset | 9 known after reset | tools/reset_sim.py |
 | Last tone out of ingress to last report word, 1,300 cycles | 755 | 755 | signoff bench |
 | One received frame at the PHY's maximum rate, 2,100 cycles | 2,057 (PHY model's pace) | 2,056 (FRAME_CYCLES, at the ingress read side) | signoff bench, `workload` |
-| Outline, die area at most 46,600 um2 | 46,588.8 um2; 55.8% used | 46,588.8 um2; 57.7% used | config, tools/check_cells.py |
+| Outline, die area at most 46,600 um2 | 46,588.8 um2; 55.8% used | 46,588.8 um2; 57.3% used | config, tools/check_cells.py |
 | Mutants: 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | signoff mutants |
 | Coverage, 90% of lines and branches | 97.9%, 96.4% | 98.4%, 96.9% | signoff coverage |
 
-The cell count is 133,080 at synthesis in the first 1.2 run (126,053 in the 1.1 build) against the plan's
+The cell count is 130,683 at synthesis in the release 1.2 build (126,053 in the 1.1 build) against the plan's
 48,000; the specification's Budgets, Outline gives the count by unit and why the IFFT keeps 512 points.
 Release 1.0's figures are in `runs/release-1.0.rst`.
 
@@ -107,17 +114,18 @@ CI installs pytest from PyPI.
 It runs `make ci`: the model's tests, a check that the committed cases equal what the model writes, the
 formal proofs, `signoff run signoff/ftm.toml --only lock,design,bench,coverage`, the mutants check, the
 flow through detailed placement, `signoff run --early` on the placed database, and the own floorplan and
-constraint checks. The unit benches of `tb/unit/` (`make unit`) run beside those steps. It closes with
-`ci: N passed, N failed`. On commit 1225b53 it passed in 34 minutes (2,058 s) at the lowest priority
-beside a layout run: synthesis and placement 25 minutes, the mutants 4, `--early` and the constraint
-check 4, and the bench with coverage under 1. The unit benches took 11 minutes beside them, nearly all in
-the time base's loop bench, which simulates about 30 ms of received frames on one thread.
+constraint checks, and `make crossing-bounds`. The unit benches of `tb/unit/` (`make unit`) run beside
+those steps. It closes with `ci: N passed, N failed`. On commit f54ba20 it passed in a fresh clone with an
+empty HOME in 34 minutes (2,019 s, 11 passed) at the lowest priority beside a layout run: synthesis and
+placement take most of it, and the unit benches, nearly all of it in the time base's loop bench (590 s of
+simulation on one thread), run beside.
 
 `make signoff` rebuilds the layout to GDS, runs `signoff run signoff/ftm.toml` in both modes at SS, TT
 and FF, then the own scripts of `doc/signoff.rst` with their bad-input tests, and builds the hand-off
-views into `build/handoff/` (`make handoff`); the unit benches run beside it. In the first 1.2 layout run the stages to GDS took 2 h 36 min
-from an empty build folder (`DRT_CORES=12 make gds`; detailed routing 1 h 4 min at 12 threads, 44.8 GB
-at its peak), the sign-off 41 min at 14 jobs, and the own checks and hand-off views about 50 min.
+views into `build/handoff/` (`make handoff`); the unit benches run beside it. In the second 1.2 run the
+stages to GDS took 2 h 25 min from an empty build folder (`DRT_CORES=12 make gds`; detailed routing
+1 h 1 min at 12 threads, 44.4 GB at its peak), and in the release build the sign-off took 26 min at 14
+jobs and the own checks and hand-off views 43 min (`make signoff` 4,197 s in all with the layout up to date).
 
 ## Closed and open
 
@@ -129,30 +137,36 @@ Closed:
   count extension by nearest epoch, records kept over a core reset, FRAME_CYCLES and HEADERS_LATE, the
   header and descriptor rates in the interface specification, and the read-through's documentation fixes.
   The tests in the table under Status fail on the 1.1 RTL and pass on 1.2.
+- The specification and interface specification state the time base's load, step and integrator timing,
+  the count extension before the first boundary, the reset synchronizers' assertion and release, the
+  drain handshake's length, the headers a framing error can take, and the age of a header's TSF.
+- Crossing bounds: each is no longer than the capture period and the shortest time between two changes
+  at the source (finding 49), held by `tools/check_crossing_bounds.py`, which fails on the old bound.
 - Bit-accurate Python reference model (`model/`) that writes the bench's cases (`tests/cases/`).
 - Top-level bench with twelve runs that passes on the 1.2 RTL and, under `signoff gatesim`, on the
-  synthesized and final netlists of the first 1.2 run; coverage 98.4% and 96.9%; mutants 28 of 30 and
-  20 of 20. Survivor 26 (the weight RAM enable stuck high) has the k-induction proof in
+  synthesized and final netlists of the release 1.2 build; coverage 98.4% and 96.9%; mutants 28 of 30
+  and 20 of 20. Survivor 26 (the weight RAM enable stuck high) has the k-induction proof in
   `tests/cases/proofs`; survivor 15 (the report FIFO's write gate stuck open, which changes only power) is
   caught by `tools/power/sram_access.sh`. The unit benches run in `make ci` and `make signoff`.
 - Constraints by mode, with a reason above every exception and the proofs of those inside one clock in
   `doc/signoff.rst`.
-- Release 1.0 and release 1.1: `SIGNOFF PASS` in func and shift at SS, TT and FF from a clean checkout,
-  every own target, the hand-off views and their hold reports (`runs/release-1.0.rst`,
-  `runs/release-1.1.rst`, `runs/hold-report.rst`), and for 1.1 `signoff run --release` (29 checks).
-- CI: `.ci/run` passed whole in a fresh clone of commit 1225b53 with an empty HOME (10 passed, 0 failed,
-  34 minutes). On 338cf2e, whose later commits change the bench, the steps model-test, check-cases,
-  proofs, bench and mutants passed again; the flow steps read no file that changed after 1225b53.
+- Releases 1.0, 1.1 and 1.2: `SIGNOFF PASS` in func and shift at SS, TT and FF, every own target and the
+  hand-off views (`runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.2.rst`). Releases 1.0
+  and 1.1 were built in one run from a clean checkout; release 1.2's build is described under Status.
+- Hold report of the release 1.2 build (`runs/hold-report.rst`), with the scan links in shift timed
+  behind the clock gates that shift holds open (finding 50).
+- CI: `.ci/run` passed whole in a fresh clone of commit f54ba20 with an empty HOME (11 passed, 0 failed,
+  34 minutes). Later commits change the ECO's scripts, records and documents, and the scan_out crossing
+  entry and the crossing-bounds step's output; CI reads none of the ECO's scripts.
 
 Open:
-- Release 1.2 is not signed off. Its first layout run misses hold at FF by up to 1.2 ps on 26
-  through-bus inputs, where the routed-database ECO reads its own 4 ps margin, and fails the sign-off's
-  `rtl` comparison in the session unit while `equiv` and `gatesim` pass (`tb/pending`,
-  `runs/layout-1.2-run-1.rst`). Both need a diagnosis, a new layout run and then the release run.
+- `make signoff` from a clean checkout of 535a716 has not been run (see Status).
+- Hold at FF is met by 0.51 ps at fab_req_in[81]. Its stage-1 flop trades that input's hold against its
+  scan link's, and the band's nets take no delay cell, so the through-bus inputs keep little margin.
 - The SRAMs have typical-only timing views and no layout, so timing through them, their power and the IR
   drop are estimates.
-- The split at global route picks nets by their load count, not by their routed slew. In the first 1.2
-  run the worst pin reads 287.7 ps at FF against 320 ps.
+- The split at global route picks nets by their load count, not by their routed slew. In the release
+  1.2 build the worst pin reads 290.0 ps at SS against 320 ps.
 - The scan_out crossing entry names the registers that end chains 21 and 22, which the chain order after
   placement chooses, so a new layout can move them.
-- CI runs for about 34 minutes against its aim of 20; synthesis and placement take 25 of them.
+- CI runs for about 34 minutes against its aim of 20; synthesis and placement take most of them.
