@@ -484,16 +484,16 @@ register reads.
      - ``timing`` (a read and a write after a burst of four paired events: 62 core cycles against
        177)
    * - 45
-     - An overflow or framing error drains the whole ingress FIFO
+     - An overflow or a ``phy_sof`` word where a tone is expected drains the whole ingress FIFO
      - Moderate
      - 200 transmitted headers back to back with a slow reader: header 178 overflows, and headers 43 to
        177, complete and queued, are lost while OVERFLOWS reads 1.
-     - No RTL change. An overflow happens only beyond the word rate, the gap or the header rate. A framing
-       error within them loses at most the header words that the port took up to 2 phy_clk cycles before
-       the bad word. The interface specification states which headers are lost and that they are not
-       counted.
-     - ``errors`` (the overflow and framing cases of release 1.1). The headers lost to a framing error
-       within the rates have no directed test.
+     - No RTL change. An overflow happens only beyond the word rate, the gap or the header rate. A
+       ``phy_sof`` word where a tone is expected, within them, loses at most the header words that the port
+       took up to 2 phy_clk cycles before it. A word without ``phy_sof`` where a header is expected drains
+       nothing. The interface specification states which headers are lost and that they are not counted.
+     - ``errors`` (the overflow and framing cases of release 1.1). The headers lost to a ``phy_sof`` word
+       where a tone is expected, within the rates, have no directed test.
    * - 46
      - The TSF path keeps sampling through a core reset
      - Minor

@@ -753,26 +753,29 @@ Ingress overflow and framing errors
 
 An overflow is a valid word that arrives while the ingress FIFO is full, which happens only when the PHY
 breaks its word rate or its 1 us gap, or sends headers far beyond the header rate. A framing error is a
-``phy_sof`` word where a tone is expected, or a word without ``phy_sof`` where a header is expected. In
-both cases the rest of the frame is dropped, the error is counted (OVERFLOWS or FRAMING_ERRORS) and sets
-its IRQ_STATUS bit, and the core side discards its partial frame and drains the FIFO through a toggle
-handshake. The drain empties the whole FIFO, so complete header words that were still queued ahead of
-the bad word are lost too, and they are not counted. After an overflow that can be every header in the
-FIFO. A framing error within the word rate, the 1 us gap and the header rate loses at most the header
-words that the port took up to 2 phy_clk cycles before the bad word. Writing resumes at the next
-``phy_sof`` word after that handshake has completed. With phy_clk at 640 MHz, a ``phy_sof`` word taken 10
-or more phy_clk cycles after the bad word starts a frame, one taken 7 to 9 cycles after it may start a
-frame or be dropped, with the phase of the clocks and the delay of the crossings, and earlier words are
-dropped without a count. The misplaced ``phy_sof`` word of a framing error is itself dropped. If the cut
-frame was a received frame whose header had reached the window, it gives a void result and counts once in VOID_FRAMES, and a descriptor that
-names it ages out. A word without ``phy_sof`` that arrives while no frame is in progress is dropped and
-counted as a framing error, with nothing to discard.
+``phy_sof`` word where a tone is expected, or a word without ``phy_sof`` where a header is expected. For an
+overflow and for a ``phy_sof`` word where a tone is expected, the rest of the frame is dropped, the error is
+counted (OVERFLOWS or FRAMING_ERRORS) and sets its IRQ_STATUS bit, and the core side discards its partial
+frame and drains the FIFO through a toggle handshake. The drain empties the whole FIFO, so complete header
+words that were still queued ahead of the bad word are lost too, and they are not counted. After an
+overflow that can be every header in the FIFO. A ``phy_sof`` word where a tone is expected, within the word
+rate, the 1 us gap and the header rate, loses at most the header words that the port took up to 2 phy_clk
+cycles before it. Writing resumes at the next ``phy_sof`` word after that handshake has completed. With
+phy_clk at 640 MHz, a ``phy_sof`` word taken 10 or more phy_clk cycles after the bad word starts a frame,
+one taken 7 to 9 cycles after it may start a frame or be dropped, with the phase of the clocks and the
+delay of the crossings, and earlier words are dropped without a count. The misplaced ``phy_sof`` word is
+itself dropped. If the cut frame was a received frame whose header had reached the window, it gives a
+void result and counts once in VOID_FRAMES, and a descriptor that names it ages out.
+
+A word without ``phy_sof`` where a header is expected, that is right after a header of any type but 8'h01
+or after the 1,024th tone of a received frame, is dropped, counted in FRAMING_ERRORS and sets its
+IRQ_STATUS bit. Nothing is drained, so the frame before it is kept, and the next ``phy_sof`` word starts a
+frame, even in the next phy_clk cycle.
 
 
 Every error counts once. Words dropped while the write side waits for the next ``phy_sof`` are not
-counted again, and this includes the words that follow a stray word without ``phy_sof``. Overflow resumes
-at the next ``phy_sof`` word after the drain, like a framing error. A frame cut short counts once in
-VOID_FRAMES even though the window and the time base both report it.
+counted again, and this includes the words that follow a stray word without ``phy_sof``. A frame cut short
+counts once in VOID_FRAMES even though the window and the time base both report it.
 
 Header overrun
 --------------

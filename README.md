@@ -139,7 +139,7 @@ Closed:
   The tests in the table under Status fail on the 1.1 RTL and pass on 1.2.
 - The specification and interface specification state the time base's load, step and integrator timing,
   the count extension before the first boundary, the reset synchronizers' assertion and release, the
-  drain handshake's length, the headers a framing error can take, and the age of a header's TSF.
+  drain handshake's length, the headers that a cut frame's drain can take, and the age of a header's TSF.
 - Crossing bounds: each is no longer than the capture period and the shortest time between two changes
   at the source (finding 49), held by `tools/check_crossing_bounds.py`, which fails on the old bound.
 - Bit-accurate Python reference model (`model/`) that writes the bench's cases (`tests/cases/`).
