@@ -215,6 +215,27 @@ def test_refuses_ambiguous_order():
     raise AssertionError("an ambiguous report order was accepted")
 
 
+def test_framing_without_drain():
+    """The write side's framing, as ftm_ingress has it after a reset and around a stray word.
+
+    Words before the first phy_sof word are dropped without a count. A word without phy_sof where a
+    header is expected counts once and drains nothing: the frames on both sides of it are kept, the
+    second even in the next cycle, and the words after it up to the next phy_sof word are dropped without
+    a count. A phy_sof word among the tones counts once, voids its frame and is itself dropped.
+    """
+    tx = (top.TYPE_TX << 56)
+    rx = (top.TYPE_RX << 56)
+    stray = 0x5354524159000000
+    words = [(0, 0, stray), (0, 0, stray), (0, 1, tx | 1), (0, 0, stray), (0, 1, tx | 2), (0, 0, stray),
+             (0, 0, stray), (0, 1, rx | 3)]
+    words += [(0, 0, tone) for tone in range(top.TONE_WORDS)]
+    words += [(0, 0, stray), (0, 1, tx | 4), (0, 1, rx | 5), (0, 0, 7), (0, 1, tx | 6)]
+    frames, framing = top.split_frames(words)
+    assert [frame.count for frame in frames] == [1, 2, 3, 4, 5], [frame.count for frame in frames]
+    assert [frame.void for frame in frames] == [False] * 4 + [True], [frame.void for frame in frames]
+    assert framing == 4, "FRAMING_ERRORS %d, expected 4" % framing
+
+
 def test_cases_match_model():
     # the unit_* folders hold unit-bench vectors from model/gen_unit_vectors.py, not block cases
     names = sorted(gen_cases.CASES)

@@ -122,7 +122,8 @@ def split_frames(words):
     """Write-side framing of the PHY stream; returns frames and the framing error count."""
     frames = []
     framing = 0
-    state = "header"
+    # After a reset the write side drops words without counting them until the first phy_sof word.
+    state = "resync"
     current = None
     for index, (_, flags, data) in enumerate(words):
         sof = flags & 1
