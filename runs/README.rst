@@ -169,3 +169,13 @@ before repair where no clock tree was built. Each run has its record beside this
      - 0 at global route; 0 router violations
      - no judged marker; LVS passes
      - 120,224 logic cells, 18,382 um2, hold buffers 1.61%, SLVT 26.99%, 57.3% utilization
+   * - release-1.2-rebuild
+     - c95ce11, f669415 (fresh clone, empty build folder, ``make signoff``)
+     - GDS, the full sign-off (``SIGNOFF PASS``, 28 checks; ``--release`` 29), every own check; 120.10 mW;
+       SPEF and GDS equal to release-1.2's apart from dates
+     - func +7.9 at SS; met at every corner in both modes
+     - 0
+     - +0.51 at FF in func and shift
+     - 0 at global route; 0 router violations
+     - no judged marker; LVS passes
+     - 120,224 logic cells, 18,382 um2, hold buffers 1.61%, SLVT 26.99%, 57.3% utilization

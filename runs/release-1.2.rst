@@ -20,8 +20,8 @@ its scripts' checksum had changed, then fill, the final report and the GDS (1,02
 fast-forwarded to 535a716, which changes only records and documents, and
 ``SIGNOFF_ARGS=--record JOBS=14 DRT_CORES=12 make signoff`` ran there with the layout up to date. The
 stages before the ECO read the same files at ce07612 and at 535a716, and every stage ran at a fixed
-thread count, so ``make signoff`` in a fresh clone of 535a716 should rebuild this layout. That has not
-been run.
+thread count. ``make signoff`` in a fresh clone of f669415, whose layout inputs equal 535a716's, rebuilt
+this layout with the same SPEF and GDS apart from their dates (``runs/release-1.2-rebuild.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -129,10 +129,9 @@ Figures
      - 130,683 at synthesis, 120,224 logic cells, 57.3% of the core used
      - signoff size, placement
 
-What was not run
-----------------
+Own scripts and hold report
+---------------------------
 
-- ``make signoff`` in a fresh clone of 535a716 from an empty build folder (see above).
 - The own scripts' figures above come from that ``make signoff``: 24 chains of 695 to 696 flops with
   4 lockup latches, a shift simulation through all 24 and 9 control outputs known after reset.
 - The hold report (``runs/hold-report.rst``) was measured on this build's database: no hold buffer is

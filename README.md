@@ -22,11 +22,12 @@ against the specification and the interface specification found (design review f
 the same ports, clocks, outline and targets. Its RTL is frozen at commit c95ce11. Release 1.2 is signed
 off at commit 535a716: `signoff run signoff/ftm.toml` ended `SIGNOFF PASS` in func and shift at SS, TT
 and FF, every own script of `make signoff` passed, and `signoff run --release` ended `SIGNOFF PASS` (29 checks, the record included)
-(`runs/release-1.2.rst`). That build was not made in one run from a clean checkout: its stages through
-detailed routing come from the second 1.2 run's fresh clone of ce07612, and `make gds` then ran the
-routed-database ECO and the finish stages again after the ECO's fast-corner check was added (a4653d7).
-The layout reads the same files at ce07612 and 535a716 apart from the ECO's scripts. A `make signoff`
-from a clean checkout of 535a716 has not been run. The 1.2 column below comes from that build.
+(`runs/release-1.2.rst`). That build was put together from two runs. `make signoff` in a fresh clone of
+f669415, whose layout inputs equal 535a716's, then rebuilt it in one run from an empty build folder:
+all 17 steps passed, `signoff run --release` ended `SIGNOFF PASS` (29 checks), the record was written
+unchanged, and the SPEF and GDS equal the release build's apart from their dates
+(`runs/release-1.2-rebuild.rst`). The 1.2 column below comes from either build. Later commits change
+only documents, records, the reference model and CI's step order.
 
 Besides the function, release 1.2 bounds the ingress read pointer's crossing into phy_clk by one core
 period, since the pointer can step in every core cycle (design review finding 49, checked by
@@ -151,8 +152,8 @@ Closed:
 - Constraints by mode, with a reason above every exception and the proofs of those inside one clock in
   `doc/signoff.rst`.
 - Releases 1.0, 1.1 and 1.2: `SIGNOFF PASS` in func and shift at SS, TT and FF, every own target and the
-  hand-off views (`runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.2.rst`). Releases 1.0
-  and 1.1 were built in one run from a clean checkout; release 1.2's build is described under Status.
+  hand-off views (`runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.2.rst`), each built in
+  one run from a clean checkout (release 1.2 by `runs/release-1.2-rebuild.rst`).
 - Hold report of the release 1.2 build (`runs/hold-report.rst`), with the scan links in shift timed
   behind the clock gates that shift holds open (finding 50).
 - CI: `.ci/run` passed whole in a fresh clone of commit f54ba20 with an empty HOME (11 passed, 0 failed,
@@ -160,7 +161,6 @@ Closed:
   entry and the crossing-bounds step's output; CI reads none of the ECO's scripts.
 
 Open:
-- `make signoff` from a clean checkout of 535a716 has not been run (see Status).
 - Hold at FF is met by 0.51 ps at fab_req_in[81]. Its stage-1 flop trades that input's hold against its
   scan link's, and the band's nets take no delay cell, so the through-bus inputs keep little margin.
 - The SRAMs have typical-only timing views and no layout, so timing through them, their power and the IR
