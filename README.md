@@ -112,14 +112,15 @@ CI installs pytest from PyPI.
 
     bash .ci/run
 
-It runs `make ci`: the model's tests, a check that the committed cases equal what the model writes, the
-formal proofs, `signoff run signoff/ftm.toml --only lock,design,bench,coverage`, the mutants check, the
-flow through detailed placement, `signoff run --early` on the placed database, and the own floorplan and
-constraint checks, and `make crossing-bounds`. The unit benches of `tb/unit/` (`make unit`) run beside
-those steps. It closes with `ci: N passed, N failed`. On commit f54ba20 it passed in a fresh clone with an
-empty HOME in 34 minutes (2,019 s, 11 passed) at the lowest priority beside a layout run: synthesis and
-placement take most of it, and the unit benches, nearly all of it in the time base's loop bench (590 s of
-simulation on one thread), run beside.
+It runs `make ci`: the model's tests, `make crossing-bounds`, a check that the committed cases equal what
+the model writes, the formal proofs, `signoff run signoff/ftm.toml --only lock,design,bench,coverage` and
+the mutants check, one after another; beside them from the start, the flow through detailed placement
+and the unit benches of `tb/unit/` (`make unit`); and once the flow has ended, `signoff run --early` on
+the placed database and the own floorplan and constraint checks side by side. It closes with
+`ci: N passed, N failed`. On commit e8f9dfc it passed in a fresh clone with an empty HOME, alone on the
+machine, in 26 minutes (1,549 s, 11 passed): synthesis and placement took 1,427 s of it, the
+placed-database steps 120 s after them, and the unit benches, nearly all of it in the time base's loop
+bench (about 590 s of simulation on one thread), 693 s beside.
 
 `make signoff` rebuilds the layout to GDS, runs `signoff run signoff/ftm.toml` in both modes at SS, TT
 and FF, then the own scripts of `doc/signoff.rst` with their bad-input tests, and builds the hand-off
@@ -156,9 +157,8 @@ Closed:
   one run from a clean checkout (release 1.2 by `runs/release-1.2-rebuild.rst`).
 - Hold report of the release 1.2 build (`runs/hold-report.rst`), with the scan links in shift timed
   behind the clock gates that shift holds open (finding 50).
-- CI: `.ci/run` passed whole in a fresh clone of commit f54ba20 with an empty HOME (11 passed, 0 failed,
-  34 minutes). Later commits change the ECO's scripts, records and documents, and the scan_out crossing
-  entry and the crossing-bounds step's output; CI reads none of the ECO's scripts.
+- CI: `.ci/run` passed whole in a fresh clone of commit e8f9dfc with an empty HOME (11 passed, 0 failed,
+  1,549 s). Later commits change only records and documents.
 
 Open:
 - Hold at FF is met by 0.51 ps at fab_req_in[81]. Its stage-1 flop trades that input's hold against its
@@ -169,4 +169,5 @@ Open:
   1.2 build the worst pin reads 290.0 ps at SS against 320 ps.
 - The scan_out crossing entry names the registers that end chains 21 and 22, which the chain order after
   placement chooses, so a new layout can move them.
-- CI runs for about 34 minutes against its aim of 20; synthesis and placement take most of them.
+- CI runs for about 26 minutes against its aim of 20. Synthesis and placement alone take 24 of them
+  (global placement about 10), and every other step runs beside them but the placed-database checks.
