@@ -11,7 +11,7 @@ include flow/flow.mk
 include tools/sims.mk
 
 .PHONY: ci cases crossing-bounds check-cases proofs unit model-test bench mutants early signoff gds signoff-run \
-	check-clock-ss check-clock-ff check-cells test-own-checks
+	check-clock-ss check-clock-ff check-cells test-own-checks check-short-gaps check-short-gaps-fail
 
 # the test command of the README
 ci:
@@ -86,6 +86,14 @@ check-cells:
 
 test-own-checks:
 	DB=$(FINAL_DB) SDC=constraints/ftm_func.sdc WORK=build/clockcheck/test tools/test_own_checks.sh
+
+# Gaps at short edges on M1-M3, M8 and M9 of the whole GDS, which the kit's deck does not measure, and
+# the check on the layouts of tests/cases/short_gaps, each of which must give its verdict
+check-short-gaps:
+	$(PYTHON) tools/check_short_gaps.py build/flow/results/6_final.gds
+
+check-short-gaps-fail:
+	$(PYTHON) tools/test_short_gaps.py build/short_gaps_test
 
 # SRAM clock edges against accesses on the workload run, and the tool's broken copies
 .PHONY: sram-access sram-access-fail

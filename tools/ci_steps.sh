@@ -16,6 +16,7 @@ steps=(
   "model-test"
   "crossing-bounds"
   "check-cases"
+  "check-short-gaps-fail"
   "proofs"
   "bench"
   "mutants"

@@ -18,6 +18,8 @@ steps=(
   "check-clock-ss"
   "check-clock-ff"
   "check-cells"
+  "check-short-gaps"
+  "check-short-gaps-fail"
   "test-own-checks"
   "sram-access"
   "sram-access-fail"
