@@ -58,12 +58,38 @@ Own scripts
        source's change interval and its reason from the RTL listed in the script
      - ``crossing-bounds``
      - the ingress read pointer bounded by the phy period (1,562.5 ps) must fail
+   * - ``tools/check_short_gaps.py``
+     - no gap at a short edge on M1 to M3, M8 or M9 of the whole GDS under the spacing that the kit's
+       rule gives for the two edges' lengths (M1 to M3: 25, 27 or 31 nm; M8 and M9: 43 or 46 nm). The
+       kit's deck, which the sign-off command runs, keeps only those gaps that touch no edge of the length
+       that the rule names, and so reports none of these (see Gaps at short edges below). Gaps inside a
+       kit cell's own M1 are counted and not judged.
+     - ``check-short-gaps``
+     - ``check-short-gaps-fail`` (the nine layouts of ``tests/cases/short_gaps``: six must fail with
+       their rules, two pass, one without M9 must stop)
    * - ``tools/handoff/``
      - each hand-off view read back by the tool that uses it
      - ``handoff``
      - ``handoff-fail`` (a broken copy of each view)
 
 Flat timing across levels of a hierarchy does not apply, since ``ftm`` is a single level.
+
+Gaps at short edges
+===================
+
+The kit's deck writes M1 to M3 S.2 (25 nm where one edge is over 36 nm), S.3 (27 nm, both edges 24 to
+36 nm) and S.4-5 (31 nm, both at most 24 nm) as a space check whose markers are kept only when they
+touch no edge of the lengths named, and M8 and M9 S.2 (43 nm, one edge under 80 nm) the same way. A
+gap's marker touches the edges that bound it and, at its corners, the edges that meet them, which on a
+wire are its long sides, so nearly every gap that these rules are for is dropped. Run on the cases of
+``tests/cases/short_gaps``, the deck gives no marker for an M2 line end 24 nm from a wire's side, two
+30 nm M3 ends 26 nm apart, or a 30 nm notch between two 20 nm M1 edges. M8 and
+M9 S.3 (46 nm, both edges under 80 nm) does mark, but the sign-off command counts it among the rules
+that stock blocks break and does not judge it. ``tools/check_short_gaps.py`` measures these gaps on
+the whole die, without the sign-off's windows.
+
+The rules give no spacing for an edge under 24 nm against one of 24 to 36 nm; the script takes S.3's
+27 nm there. It reads the metal of datatype 0, as the deck does.
 
 Timing exceptions inside one clock
 ==================================

@@ -115,6 +115,10 @@ def main():
         rule_of = low_rule if name in CELL_LAYERS else high_rule
         reach = 31 if name in CELL_LAYERS else 46
         pairs = metal.space_check(int(round(reach / dbu_nm)), True, kdb.Metrics.Projection)
+        measured = pairs.count()
+        # only gaps with an edge of at most 36 nm (M1-M3) or under 80 nm (M8, M9) have a rule here
+        longest = int(36 / dbu_nm) + 1 if name in CELL_LAYERS else int(round(80 / dbu_nm))
+        pairs = pairs.with_length(0, longest, False)
 
         own_edges = set()
         if name in CELL_LAYERS:
@@ -162,7 +166,7 @@ def main():
                         print(f"     {gap:.1f} nm < {spacing} nm between edges of {a:.1f} and {b:.1f} nm"
                               f" at ({centre.x * layout.dbu:.3f}, {centre.y * layout.dbu:.3f}) um")
         count = sum(len(found) for found in judged.values())
-        print(f"{name}: {metal.count()} merged shapes, {pairs.count()} gaps under {reach} nm measured,"
+        print(f"{name}: {metal.count()} merged shapes, {measured} gaps under {reach} nm measured,"
               f" {count} under their rule, {sum(len(found) for found in kit.values())} inside the kit's cells")
         judged_total += count
         kit_total += sum(len(found) for found in kit.values())
