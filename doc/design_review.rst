@@ -546,3 +546,52 @@ register reads.
        arc through the gate unchanged, and states this. The hand-off notes say how to time shift in
        OpenSTA.
      - ``make hold-report`` on the final database (untimed buffers in shift against func)
+
+
+Short edges in the release 1.2 layout
+=====================================
+
+The sign-off's DRC reads about a fifth of the die's 10 um windows, drawn by its seed, and the windows of
+the release 1.2 sign-off held none of the places below. The kit's deck, on the windows that ``signoff run
+--only drc --seed 16`` draws, marks M8.L.1 at the first. The merged M8 and M9 grid of the floorplan database
+gave all three, and no other M8 or M9 edge under 40 nm (the layers that the deck holds to a feature
+length). Finding 52 concerns rules that the deck is
+written so that it cannot mark.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 8 24 24 20
+
+   * - No.
+     - Finding
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - 51
+     - M8 straps end 8 nm short of the rail stacks beside a macro
+     - Serious
+     - pdngen cuts the M8 straps 2.04 um east of ``u_mac_if/u_reports``, while the rows there, and so
+       the rails and their stacks, start 2.02 um from it. The stack's M8 pad and the DRCFILL patch that
+       pdngen lays over it (188 nm wide) stood 8 nm past three VSS strap ends, which left two 8 nm edges
+       at each of (180.860, 142.0), (180.860, 152.8) and (180.860, 163.6) um against M8.L.1's 40 nm.
+     - The post-PDN step (``flow/pdn_vias.tcl``) moves each strap end out over the M8 shapes of its net
+       that overlap it, and stops the flow if one crosses a strap's side. It extends those three.
+     - the merged M8 grid of the floorplan database (no edge under 40 nm), ``signoff run --only drc
+       --seed 16`` on the rebuilt layout (``runs/m8-strap-ends.rst``)
+   * - 52
+     - The kit's deck drops the gaps at short edges
+     - Moderate
+     - M1 to M3 S.2 to S.5, and M8 and M9 S.2, keep a marker only when it touches no edge of the lengths
+       that the rule names; a gap's marker touches the long sides of the shapes at its corners. The deck
+       gives no marker for an M2 line end 24 nm from a wire, two 30 nm M3 ends 26 nm apart or a 30 nm
+       notch between two 20 nm M1 edges. M8 and M9 S.3 marks, but the sign-off command does not judge it.
+       On the rebuilt layout, M2, M3, M8 and M9 have no gap under its rule. M1 has 41,781, every one at
+       the M1 pad of a VIA12 onto a kit cell's pin: the pad is 22 nm long for an 18 nm cut, and where the
+       router puts the cut at a pin's end the pad stands 2 nm past it, 18 to 29 nm from the next M1
+       shape (169,533 pieces of VIA12 pads lie outside the cells' M1, of 432,485 VIA12 in
+       all).
+     - ``tools/check_short_gaps.py`` measures these gaps on the whole GDS and fails on the M1 gaps,
+       which stay open: the router has no M1 rule that keeps a via's pad inside a pin's end, and a
+       layout with one was not built.
+     - ``make check-short-gaps`` and ``check-short-gaps-fail`` (``tests/cases/short_gaps``)

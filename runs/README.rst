@@ -179,3 +179,14 @@ before repair where no clock tree was built. Each run has its record beside this
      - 0 at global route; 0 router violations
      - no judged marker; LVS passes
      - 120,224 logic cells, 18,382 um2, hold buffers 1.61%, SLVT 26.99%, 57.3% utilization
+   * - m8-strap-ends
+     - c95ce11, d880cc2 (fresh clone, empty build folder, ``make signoff``)
+     - GDS, the full sign-off (``SIGNOFF PASS``, 28 checks; ``--only drc --seed 16`` passes), own checks;
+       ``runs/signoff.csv`` unchanged; no M8 or M9 edge under 40 nm; short-edge gaps: 41,781 on M1 at
+       VIA12 pads, none on M2, M3, M8, M9
+     - func +7.9 at SS; met at every corner in both modes
+     - 0
+     - +0.51 at FF in func and shift
+     - 0 at global route; 0 router violations
+     - no judged marker; LVS passes
+     - 120,224 logic cells, 18,382 um2, hold buffers 1.61%, SLVT 26.99%, 57.3% utilization

@@ -26,8 +26,18 @@ and FF, every own script of `make signoff` passed, and `signoff run --release` e
 f669415, whose layout inputs equal 535a716's, then rebuilt it in one run from an empty build folder:
 all 17 steps passed, `signoff run --release` ended `SIGNOFF PASS` (29 checks), the record was written
 unchanged, and the SPEF and GDS equal the release build's apart from their dates
-(`runs/release-1.2-rebuild.rst`). The 1.2 column below comes from either build. Later commits change
-only documents, records, the reference model and CI's step order.
+(`runs/release-1.2-rebuild.rst`). The 1.2 column below comes from either build.
+
+The release 1.2 GDS breaks M8.L.1 (40 nm minimum feature length) at three VSS M8 strap ends beside the
+reports RAM, at (180.860, 142.0), (180.860, 152.8) and (180.860, 163.6) um, which the sign-off's DRC
+windows did not hold (design review finding 51). Commit d880cc2 moves those strap ends over the rail
+stacks' M8 shapes; nothing else in the layout's inputs changed. `make signoff` in a fresh clone of
+d880cc2 rebuilt the layout: `SIGNOFF PASS` (28 checks), every figure of `runs/signoff.csv` unchanged,
+no M8 or M9 edge under 40 nm on the whole die, and `signoff run --only drc --seed 16`, whose windows
+hold the first of the three places, passes (`runs/m8-strap-ends.rst`). `tools/check_short_gaps.py` now
+measures the gaps at short edges that the kit's deck drops (finding 52). On that layout it finds none on
+M2, M3, M8 and M9, and 41,781 on M1, every one at the M1 pad of a router's V1 via onto a cell pin, so
+`make check-short-gaps` fails: that is open.
 
 Besides the function, release 1.2 bounds the ingress read pointer's crossing into phy_clk by one core
 period, since the pointer can step in every core cycle (design review finding 49, checked by
@@ -83,6 +93,8 @@ The limits are the specification's, and the power target is release 1.1's.
 | SLVT at most 28% of cells | 27.00% | 26.99% | tools/check_cells.py |
 | Static IR drop 3% per rail, 4 mW per SRAM | VDD 1.48% (10.3 mV) | VDD 1.57% (11.0 mV) | signoff ir |
 | DRC, LVS | no judged DRC marker; LVS passes | no judged DRC marker; LVS passes | signoff drc, lvs |
+| M8 and M9 edges of 40 nm or more on the whole die (M8.L.1, M9.L.1) | not measured | 535a716: 6 M8 edges of 8 nm at 3 places; d880cc2: none | design review finding 51, `runs/m8-strap-ends.rst` |
+| Gaps at short edges at the rules' spacing, M1 to M3, M8, M9 | not measured | d880cc2: 41,781 M1 gaps at V1 via pads (18 to 29 nm against 25 to 31); none on M2, M3, M8, M9 | tools/check_short_gaps.py |
 | Routing | 0 router violations, 775,311 um | 0 router violations, 784,219 um | signoff routing |
 | Slew, capacitance, clock slew | no pin over (worst 300.2 ps at SS); clock slew 50.2 ps at TT | no pin over (worst 290.0 ps at SS); clock slew 50.8 ps at TT | signoff electrical, clocks |
 | Clock-domain crossings | pass | pass | signoff crossings |
@@ -105,22 +117,24 @@ Release 1.0's figures are in `runs/release-1.0.rst`.
 
 The project needs these installed tools, all on the `chip` machine image: `signoff` (the sign-off
 command), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, KLayout, Yosys with
-`read_slang`, OpenROAD, Verilator 5, Icarus Verilog, SymbiYosys with Yices, and Python 3 with NumPy.
-CI installs pytest from PyPI.
+`read_slang`, OpenROAD, Verilator 5, Icarus Verilog, SymbiYosys with Yices, and Python 3 with NumPy and
+KLayout's module (`klayout`). CI installs pytest, NumPy and klayout from PyPI.
 
 ## Test command
 
     bash .ci/run
 
 It runs `make ci`: the model's tests, `make crossing-bounds`, a check that the committed cases equal what
-the model writes, the formal proofs, `signoff run signoff/ftm.toml --only lock,design,bench,coverage` and
+the model writes, the short-gap check on its nine cases (`make check-short-gaps-fail`), the formal proofs, `signoff run signoff/ftm.toml --only lock,design,bench,coverage` and
 the mutants check, one after another; beside them from the start, the flow through detailed placement
 and the unit benches of `tb/unit/` (`make unit`); and once the flow has ended, `signoff run --early` on
 the placed database and the own floorplan and constraint checks side by side. It closes with
 `ci: N passed, N failed`. On commit e8f9dfc it passed in a fresh clone with an empty HOME, alone on the
 machine, in 26 minutes (1,549 s, 11 passed): synthesis and placement took 1,427 s of it, the
 placed-database steps 120 s after them, and the unit benches, nearly all of it in the time base's loop
-bench (about 590 s of simulation on one thread), 693 s beside.
+bench (about 590 s of simulation on one thread), 693 s beside. On commit e39b596, which adds the
+short-gap cases, it passed in a fresh clone with an empty HOME (12 passed, 0 failed) in 1,824 s, beside a
+layout run at the lowest priority.
 
 `make signoff` rebuilds the layout to GDS, runs `signoff run signoff/ftm.toml` in both modes at SS, TT
 and FF, then the own scripts of `doc/signoff.rst` with their bad-input tests, and builds the hand-off
@@ -157,10 +171,19 @@ Closed:
   one run from a clean checkout (release 1.2 by `runs/release-1.2-rebuild.rst`).
 - Hold report of the release 1.2 build (`runs/hold-report.rst`), with the scan links in shift timed
   behind the clock gates that shift holds open (finding 50).
-- CI: `.ci/run` passed whole in a fresh clone of commit e8f9dfc with an empty HOME (11 passed, 0 failed,
-  1,549 s). Later commits change only records and documents.
+- CI: `.ci/run` passed whole in a fresh clone of commit e39b596 with an empty HOME (12 passed, 0 failed,
+  1,824 s beside a layout run; 1,549 s alone at e8f9dfc). Later commits change only records and documents.
+- M8 strap ends beside a macro (finding 51): no M8 or M9 edge under 40 nm on the d880cc2 layout, which
+  passes sign-off with the same figures as release 1.2 (`runs/m8-strap-ends.rst`).
+- Gaps at short edges on M1 to M3, M8 and M9 over the whole GDS, which the kit's deck drops (finding 52):
+  `tools/check_short_gaps.py`, with nine cases that give their verdicts in `make ci`.
 
 Open:
+- Gaps at short edges on M1: 41,781 on the d880cc2 layout, 18 to 29 nm against 25, 27 or 31 nm, every one
+  at the 22 nm M1 pad of a VIA12 that the router puts at a cell pin's end, where the pad stands 2 nm
+  past the pin (169,533 pieces of VIA12 pads lie outside the cells' M1, of 432,485 VIA12 in all). `make check-short-gaps`
+  fails, so `make signoff` ends with one failed step. The router has no M1 rule that keeps a pad inside
+  a pin's end; no layout with one was built.
 - Hold at FF is met by 0.51 ps at fab_req_in[81]. Its stage-1 flop trades that input's hold against its
   scan link's, and the band's nets take no delay cell, so the through-bus inputs keep little margin.
 - The SRAMs have typical-only timing views and no layout, so timing through them, their power and the IR
