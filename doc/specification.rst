@@ -887,7 +887,8 @@ M1 to M7 carry signals and M8 and M9 carry power. The M1 and M2 rails follow the
 so a rail of one net comes every 1.08 um. M9 straps 1.0 um wide run north to south with a VDD and a VSS
 strap every 4.32 um, and each rail is joined to every strap of its net by a via stack through M3 to M8.
 M8 straps 0.24 um wide lie on rails of their own net every 10.8 um, where the rails' stacks join them to
-the M9 straps. The SRAMs' M4 supply pins reach the straps above them through stacks of four cuts a level.
+the M9 straps. Beside a macro a strap ends over the M8 pad of its rail's last stack, so that the M8
+outline has no edge under the 40 nm minimum feature length. The SRAMs' M4 supply pins reach the straps above them through stacks of four cuts a level.
 
 The first grid joined 1.6 um straps every 8.64 um to the rails with stacks as wide as the strap. Their
 pads took 40 of the 100 M3 tracks under a strap, were wider than M7 allows, and broke the V8 spacing
