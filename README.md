@@ -28,16 +28,14 @@ all 17 steps passed, `signoff run --release` ended `SIGNOFF PASS` (29 checks), t
 unchanged, and the SPEF and GDS equal the release build's apart from their dates
 (`runs/release-1.2-rebuild.rst`). The 1.2 column below comes from either build.
 
-The release 1.2 GDS breaks M8.L.1 (40 nm minimum feature length) at three VSS M8 strap ends beside the
-reports RAM, at (180.860, 142.0), (180.860, 152.8) and (180.860, 163.6) um, which the sign-off's DRC
-windows did not hold (design review finding 51). Commit d880cc2 moves those strap ends over the rail
-stacks' M8 shapes; nothing else in the layout's inputs changed. `make signoff` in a fresh clone of
-d880cc2 rebuilt the layout: `SIGNOFF PASS` (28 checks), every figure of `runs/signoff.csv` unchanged,
-no M8 or M9 edge under 40 nm on the whole die, and `signoff run --only drc --seed 16`, whose windows
-hold the first of the three places, passes (`runs/m8-strap-ends.rst`). `tools/check_short_gaps.py` now
-measures the gaps at short edges that the kit's deck drops (finding 52). On that layout it finds none on
-M2, M3, M8 and M9, and 41,781 on M1, every one at the M1 pad of a router's V1 via onto a cell pin, so
-`make check-short-gaps` fails: that is open.
+The current layout, built from commit d880cc2, is not signed off, because one of its own sign-off
+scripts, `make check-short-gaps`, fails on it; that miss stands in `signoff/pending` with its figure
+and cause. On that layout `signoff run signoff/ftm.toml` ends `SIGNOFF PASS` (28 checks) with every
+figure of `runs/signoff.csv` as in release 1.2, and every other own script passes
+(`runs/m8-strap-ends.rst`). It differs from release 1.2 only at three VSS M8 strap ends beside the
+reports RAM, which in release 1.2 break M8.L.1 (40 nm minimum feature length) at (180.860, 142.0),
+(180.860, 152.8) and (180.860, 163.6) um (design review finding 51). The same check on the release 1.2
+layout was not run.
 
 Besides the function, release 1.2 bounds the ingress read pointer's crossing into phy_clk by one core
 period, since the pointer can step in every core cycle (design review finding 49, checked by
@@ -179,11 +177,9 @@ Closed:
   `tools/check_short_gaps.py`, with nine cases that give their verdicts in `make ci`.
 
 Open:
-- Gaps at short edges on M1: 41,781 on the d880cc2 layout, 18 to 29 nm against 25, 27 or 31 nm, every one
-  at the 22 nm M1 pad of a VIA12 that the router puts at a cell pin's end, where the pad stands 2 nm
-  past the pin (169,533 pieces of VIA12 pads lie outside the cells' M1, of 432,485 VIA12 in all). `make check-short-gaps`
-  fails, so `make signoff` ends with one failed step. The router has no M1 rule that keeps a pad inside
-  a pin's end; no layout with one was built.
+- Gaps at short edges on M1 (finding 52): `make check-short-gaps` fails on the d880cc2 layout, so
+  `make signoff` ends with one failed step; the figure and cause are in `signoff/pending`. No layout
+  with a router rule that keeps a VIA12's M1 pad inside a pin's end was built.
 - Hold at FF is met by 0.51 ps at fab_req_in[81]. Its stage-1 flop trades that input's hold against its
   scan link's, and the band's nets take no delay cell, so the through-bus inputs keep little margin.
 - The SRAMs have typical-only timing views and no layout, so timing through them, their power and the IR
