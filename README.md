@@ -130,9 +130,9 @@ the placed database and the own floorplan and constraint checks side by side. It
 `ci: N passed, N failed`. On commit e8f9dfc it passed in a fresh clone with an empty HOME, alone on the
 machine, in 26 minutes (1,549 s, 11 passed): synthesis and placement took 1,427 s of it, the
 placed-database steps 120 s after them, and the unit benches, nearly all of it in the time base's loop
-bench (about 590 s of simulation on one thread), 693 s beside. On commit e39b596, which adds the
-short-gap cases, it passed in a fresh clone with an empty HOME (12 passed, 0 failed) in 1,824 s, beside a
-layout run at the lowest priority.
+bench (about 590 s of simulation on one thread), 693 s beside. On commit 59292e6, which adds
+`signoff/pending`, it passed in a fresh clone with an empty HOME, alone on the machine (12 passed, 0
+failed, 1,575 s).
 
 `make signoff` rebuilds the layout to GDS, runs `signoff run signoff/ftm.toml` in both modes at SS, TT
 and FF, then the own scripts of `doc/signoff.rst` with their bad-input tests, and builds the hand-off
@@ -169,8 +169,8 @@ Closed:
   one run from a clean checkout (release 1.2 by `runs/release-1.2-rebuild.rst`).
 - Hold report of the release 1.2 build (`runs/hold-report.rst`), with the scan links in shift timed
   behind the clock gates that shift holds open (finding 50).
-- CI: `.ci/run` passed whole in a fresh clone of commit e39b596 with an empty HOME (12 passed, 0 failed,
-  1,824 s beside a layout run; 1,549 s alone at e8f9dfc). Later commits change only records and documents.
+- CI: `.ci/run` passed whole in a fresh clone of commit 59292e6 with an empty HOME (12 passed, 0 failed,
+  1,575 s). Later commits change only documents.
 - M8 strap ends beside a macro (finding 51): no M8 or M9 edge under 40 nm on the d880cc2 layout, which
   passes sign-off with the same figures as release 1.2 (`runs/m8-strap-ends.rst`).
 - Gaps at short edges on M1 to M3, M8 and M9 over the whole GDS, which the kit's deck drops (finding 52):
